@@ -21,9 +21,24 @@ vf_top_CTS_ENV  := CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) \
 vf_slice_CTS_ENV :=
 export PORT_BUFFER            = BUFx12f_ASAP7_75t_R
 
+# Leaves whose sinks span more than this many um, half the perimeter of their
+# box, or that have more sinks than a cluster, are cut into stretches
+# (flow/clock_leaves.tcl); 0 cuts none. The top's gated router trees had
+# leaves of 17 sinks over 77 um.
+SLICE_CLOCK_LEAF_SPAN        = 0
+TOP_CLOCK_LEAF_SPAN          = 40
+
 # Hold margin of every repair, in ps, for the few ps that flat timing of the
 # slices inside the top reads worse than the slice alone
 export HOLD_MARGIN            = 10
+
+# Further hold margin in ps at the registers that capture from a level's data
+# inputs or from a slice's outputs (flow/hold_repair.tcl), for the paths that
+# have no common clock path: the top's run 3 lost 10 ps of such a margin
+# between global route and sign-off, and flat timing read it 17 ps worse
+# still. The slice signed off without one (run 6).
+SLICE_BOUNDARY_HOLD_MARGIN   = 0
+TOP_BOUNDARY_HOLD_MARGIN     = 20
 
 # The top's registers and the slices' registers meet within this many ps of
 # mean clock arrival, about half the delay of one clock buffer
@@ -35,6 +50,14 @@ export SLICE_CLOCK_TOLERANCE  = 15
 
 export ROUTE_ADJUSTMENT       = 0.25
 export ROUTE_END_ITER         = 8
+
+# Percent of the slew limit that the repair at global route keeps free, since
+# extraction gave long nets up to a third more slew than the global routes
+# (the top's run 3: 393 ps at SS against 295 ps). The slice signed off
+# without it (run 6).
+SLICE_REPAIR_SLEW_MARGIN     = 0
+TOP_REPAIR_SLEW_MARGIN       = 30
+
 # Fill of every flavour, since a gap beside an SLVT cell takes an SLVT filler
 export FILL_CELLS             = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                                 FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -43,8 +66,9 @@ export FILL_CELLS             = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_
 # Stages after placement
 # ----------------------------------------------------------------------------
 
-CTS_TCL    := flow/load.tcl flow/cts.tcl flow/stage_report.tcl
-ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/stage_report.tcl
+CTS_TCL    := flow/load.tcl flow/cts.tcl flow/clock_leaves.tcl flow/hold_repair.tcl \
+              flow/stage_report.tcl
+ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl
 FILL_TCL   := flow/load.tcl flow/fill.tcl flow/stage_report.tcl
 FINAL_TCL  := flow/load.tcl flow/final.tcl flow/stage_report.tcl
 
@@ -66,9 +90,20 @@ endef
 BACKEND_SETTINGS  := PLATFORM_DIR VT_FLAVORS SITE MACRO_CELL MIN_ROUTING_LAYER CLOCK_MIN_LAYER \
                      CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_CLUSTER_SIZE \
                      CLOCK_CLUSTER_DIAMETER PORT_BUFFER HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_END_ITER
-vf_slice_SETTINGS := SLICE_MAX_LAYER BAND_LAYER
+vf_slice_SETTINGS := SLICE_MAX_LAYER BAND_LAYER SLICE_CLOCK_LEAF_SPAN \
+                     SLICE_BOUNDARY_HOLD_MARGIN SLICE_REPAIR_SLEW_MARGIN
 vf_top_SETTINGS   := TOP_MAX_LAYER SLICE_CLOCK_TOLERANCE TOP_CLOCK_CLUSTER_SIZE \
-                     TOP_CLOCK_CLUSTER_DIAMETER
+                     TOP_CLOCK_CLUSTER_DIAMETER TOP_CLOCK_LEAF_SPAN \
+                     TOP_BOUNDARY_HOLD_MARGIN TOP_REPAIR_SLEW_MARGIN
+
+# The settings above that differ between the levels, as each level's stages
+# read them
+vf_slice_REPAIR_ENV := CLOCK_LEAF_SPAN=$(SLICE_CLOCK_LEAF_SPAN) \
+                       BOUNDARY_HOLD_MARGIN=$(SLICE_BOUNDARY_HOLD_MARGIN) \
+                       REPAIR_SLEW_MARGIN=$(SLICE_REPAIR_SLEW_MARGIN)
+vf_top_REPAIR_ENV   := CLOCK_LEAF_SPAN=$(TOP_CLOCK_LEAF_SPAN) \
+                       BOUNDARY_HOLD_MARGIN=$(TOP_BOUNDARY_HOLD_MARGIN) \
+                       REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN)
 
 # Scripts that only one level's stages read
 vf_slice_SCRIPTS  :=
@@ -76,9 +111,9 @@ vf_top_SCRIPTS    := flow/slice_clocks.tcl
 
 # $(1) level, $(2) further inputs of the layout
 define backend_stages
-$(call backend_stage,$(1),cts,5_1_cts.odb,$(BUILD_ROOT)/$(1)/5_dplace.odb constraints/$(1).func.sdc $(CTS_TCL) $($(1)_SCRIPTS),$($(1)_CTS_ENV) $(OPENROAD) flow/cts.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
-$(call backend_stage,$(1),grt,5_2_grt.odb,$(BUILD_ROOT)/$(1)/5_1_cts.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=global $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
-$(call backend_stage,$(1),route,5_3_route.odb,$(BUILD_ROOT)/$(1)/5_2_grt.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
+$(call backend_stage,$(1),cts,5_1_cts.odb,$(BUILD_ROOT)/$(1)/5_dplace.odb constraints/$(1).func.sdc $(CTS_TCL) $($(1)_SCRIPTS),$($(1)_CTS_ENV) $($(1)_REPAIR_ENV) $(OPENROAD) flow/cts.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
+$(call backend_stage,$(1),grt,5_2_grt.odb,$(BUILD_ROOT)/$(1)/5_1_cts.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=global $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
+$(call backend_stage,$(1),route,5_3_route.odb,$(BUILD_ROOT)/$(1)/5_2_grt.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=detailed $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),fill,6_final.odb,$(BUILD_ROOT)/$(1)/5_3_route.odb constraints/$(1).func.sdc $(FILL_TCL) $($(1)_SCRIPTS),$(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) FILL_CELLS)
 $(call backend_stage,$(1),final,6_final.v,$(BUILD_ROOT)/$(1)/6_final.odb constraints/$(1).func.sdc $(FINAL_TCL) $($(1)_SCRIPTS),$(OPENROAD) flow/final.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),gds,6_final.gds,$(BUILD_ROOT)/$(1)/6_final.odb flow/gds.py $(2),$$$$PYTHON_EXE flow/gds.py $(1),VT_FLAVORS MACRO_CELL)

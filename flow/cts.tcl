@@ -135,6 +135,15 @@ foreach entry $macro_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Long leaves
+# ----------------------------------------------------------------------------
+
+if {$::env(CLOCK_LEAF_SPAN) > 0} {
+  source flow/clock_leaves.tcl
+  split_long_leaves $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_CLUSTER_SIZE)
+}
+
+# ----------------------------------------------------------------------------
 # Slice clock branches
 # ----------------------------------------------------------------------------
 
@@ -159,9 +168,8 @@ repair_timing -setup -repair_tns 100
 
 # The SRAM inputs need about 50 ps of hold, which their buffers take from the
 # strip beside the macro pins
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
-set_dont_use $hold_cells
+source flow/hold_repair.tcl
+repair_hold constraints/$level.func.sdc
 detailed_placement
 optimize_mirroring
 check_placement -verbose

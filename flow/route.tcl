@@ -36,10 +36,14 @@ if {$step eq "global"} {
   # --------------------------------------------------------------------------
 
   # The routed test control nets are longer than placement guessed, and
-  # repair_design sees them only with their case analysis lifted
+  # repair_design sees them only with their case analysis lifted. Long nets
+  # came out of extraction with up to a third more slew than the global
+  # routes gave (the top's run 3: 393 ps at SS on a 90 um M5 net that read
+  # 295 ps here), so the repair keeps REPAIR_SLEW_MARGIN percent under the
+  # limit.
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   global_route -start_incremental
   detailed_placement
@@ -47,9 +51,8 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
-  set_dont_use $hold_cells
+  source flow/hold_repair.tcl
+  repair_hold constraints/$level.func.sdc
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/5_2_grt.timing.rpt
