@@ -635,6 +635,13 @@ module vf_tb;
   logic [15:0] ring_id_next;
   bit          ring_seen_reset_edge;
 
+  // After a ring reset the input opens once the third edge has passed and a
+  // 0 has been sampled since. The reset drops every byte already inside.
+  int          gate_edges;
+  bit          gate_open;
+  longint      ring_reset_edge;
+  bit          in_taken [64];
+
   logic        in_valid [64];
   logic [7:0]  in_data  [64];
   logic [15:0] in_id    [64];
@@ -722,12 +729,32 @@ module vf_tb;
       in_head[i] = '0;
     end
     if (ring_rst_n !== 1'b1) begin
+      gate_edges      = 0;
+      gate_open       = 1'b0;
+      ring_reset_edge = ring_edge;
+      in_taken[i]     = 1'b0;
+    end else begin
+      in_taken[i] = ring_in_valid === 1'b1 && gate_open;
+      gate_edges++;
+      if (gate_edges > 3 && ring_in_valid !== 1'b1) begin
+        gate_open = 1'b1;
+      end
+    end
+    if (ring_rst_n !== 1'b1) begin
       if (ring_seen_reset_edge && ring_out_valid !== 1'b0) begin
         error("ring_out_valid is not 0 while ring_rst_n is 0");
       end
       ring_seen_reset_edge = 1'b1;
     end else begin
       ring_seen_reset_edge = 1'b0;
+
+      // nothing leaves for a byte that was ignored or cut by a reset
+      if (ring_edge > 6 && ring_out_valid !== 1'b0 &&
+          !(in_taken[(ring_edge - 6) % 64] && ring_reset_edge < ring_edge - 6)) begin
+        error($sformatf("ring_out_valid %b at ring edge %0d, but no byte entered six edges before",
+                        ring_out_valid, ring_edge));
+      end
+
       if (ring_edge - 6 >= ring_check_from) begin
         ring_compare(ring_edge - 6, ring_out_valid, ring_out_data);
       end
@@ -1425,6 +1452,22 @@ module vf_tb;
       setting_write(counted_node, REG_CONTROL, 8'h01);
     end
 
+    // the shortest ring reset, two edges, just after the first byte of a
+    // packet entered, so the packet is dropped and no byte of it leaves
+    ring_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    @(negedge ring_clk);
+    raw_ring('{8'h42, REG_CONTROL, 8'h00});
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #3.0;
+    ring_rst_n = 1'b0;
+    ring_cycles(2);
+    #4.0;
+    ring_rst_n = 1'b1;
+    ring_resume();
+    ring_model_reset();
+    reg_expect(2, REG_CONTROL, 8'h01);
+
     // counters kept their values through the ring resets
     drain();
     check_registers(1'b0);
@@ -2013,6 +2056,12 @@ module vf_tb;
     cycle           = 0;
     ring_edge       = 0;
     ring_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    gate_edges      = 0;
+    gate_open       = 1'b0;
+    ring_reset_edge = 0;
+    for (int k = 0; k < 64; k++) begin
+      in_taken[k] = 1'b0;
+    end
     ring_id_next    = '0;
     ring_drive_id   = '0;
     tag_next        = '0;
