@@ -367,6 +367,13 @@ is not used, because it delayed the top's registers by about 1.9 ns in the
 first trial. Clock gates are the kit's ICG cell behind ``vf_clock_gate``,
 with ``test_mode`` on the test enable.
 
+The tree builder clusters only the sinks of the trees from the clock ports,
+and the trees behind the top's clock gates end in leaves of up to 18 sinks.
+At the top, every leaf with more than 10 sinks, or whose sinks span more than
+40 um in half the perimeter of their box, is cut into stretches. Each
+stretch is driven by a copy of the leaf buffer from the same net, so that
+its sinks stay at the depth of the leaf.
+
 The crossings between the domains are the settings transfer, the one-shot
 commands and the counter snapshots of section 4.5, and the reset inputs.
 Each is built from ``vf_sync`` or ``vf_reset_sync``, and each crossing and
@@ -525,6 +532,13 @@ uncertainty of section 6.1.
 and ``scan_out`` are static and fall under the bound of section 6.1. The
 path from ``rst_n`` through the synchronizer's asynchronous clear to
 ``req*_ready`` falls under the same bound.
+
+A path from an input or from a slice's output shares no clock path with the
+register that captures it, and flat timing counts the slices' registers in
+the mean arrival that the budgets refer to. The flow therefore repairs hold
+at the registers that capture from the top's data inputs or from the slices'
+outputs with 20 ps more margin than the 10 ps elsewhere, and it puts no
+delay cell between a data input and its port buffer.
 
 8.2 Slice
 ---------

@@ -34,9 +34,9 @@ export HOLD_MARGIN            = 10
 
 # Further hold margin in ps at the registers that capture from a level's data
 # inputs or from a slice's outputs (flow/hold_repair.tcl), for the paths that
-# have no common clock path: the top's run 3 lost 10 ps of such a margin
-# between global route and sign-off, and flat timing read it 17 ps worse
-# still. The slice signed off without one (run 6).
+# have no common clock path: the top's run 3 lost 10 ps of its margin
+# between global route and sign-off, and flat timing read such a path 17 ps
+# worse still. The slice signed off without one (run 6).
 SLICE_BOUNDARY_HOLD_MARGIN   = 0
 TOP_BOUNDARY_HOLD_MARGIN     = 20
 
@@ -58,6 +58,13 @@ export ROUTE_END_ITER         = 8
 SLICE_REPAIR_SLEW_MARGIN     = 0
 TOP_REPAIR_SLEW_MARGIN       = 30
 
+# The routed level is repaired when its extracted parasitics give a setup or
+# slew miss, or less hold slack than the guard, and the repair keeps the
+# margin, both in ps. In the top's run 3 the sign-off command read hold
+# 3.3 ps worse than the flow's extraction.
+export ECO_HOLD_GUARD         = 5
+export ECO_HOLD_MARGIN        = 10
+
 # Fill of every flavour, since a gap beside an SLVT cell takes an SLVT filler
 export FILL_CELLS             = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
                                 FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -69,6 +76,7 @@ export FILL_CELLS             = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_
 CTS_TCL    := flow/load.tcl flow/cts.tcl flow/clock_leaves.tcl flow/hold_repair.tcl \
               flow/stage_report.tcl
 ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl
+ECO_TCL    := flow/load.tcl flow/eco.tcl flow/extract.tcl flow/hold_repair.tcl
 FILL_TCL   := flow/load.tcl flow/fill.tcl flow/stage_report.tcl
 FINAL_TCL  := flow/load.tcl flow/final.tcl flow/stage_report.tcl
 
@@ -114,7 +122,8 @@ define backend_stages
 $(call backend_stage,$(1),cts,5_1_cts.odb,$(BUILD_ROOT)/$(1)/5_dplace.odb constraints/$(1).func.sdc $(CTS_TCL) $($(1)_SCRIPTS),$($(1)_CTS_ENV) $($(1)_REPAIR_ENV) $(OPENROAD) flow/cts.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),grt,5_2_grt.odb,$(BUILD_ROOT)/$(1)/5_1_cts.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=global $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),route,5_3_route.odb,$(BUILD_ROOT)/$(1)/5_2_grt.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=detailed $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
-$(call backend_stage,$(1),fill,6_final.odb,$(BUILD_ROOT)/$(1)/5_3_route.odb constraints/$(1).func.sdc $(FILL_TCL) $($(1)_SCRIPTS),$(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) FILL_CELLS)
+$(call backend_stage,$(1),eco,5_4_eco.odb,$(BUILD_ROOT)/$(1)/5_3_route.odb constraints/$(1).func.sdc $(ECO_TCL),$($(1)_REPAIR_ENV) $(OPENROAD) flow/eco.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN)
+$(call backend_stage,$(1),fill,6_final.odb,$(BUILD_ROOT)/$(1)/5_4_eco.odb constraints/$(1).func.sdc $(FILL_TCL) $($(1)_SCRIPTS),$(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) FILL_CELLS)
 $(call backend_stage,$(1),final,6_final.v,$(BUILD_ROOT)/$(1)/6_final.odb constraints/$(1).func.sdc $(FINAL_TCL) $($(1)_SCRIPTS),$(OPENROAD) flow/final.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),gds,6_final.gds,$(BUILD_ROOT)/$(1)/6_final.odb flow/gds.py $(2),$$$$PYTHON_EXE flow/gds.py $(1),VT_FLAVORS MACRO_CELL)
 

@@ -5,7 +5,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD)
 
-read_db $build/5_3_route.odb
+read_db $build/5_4_eco.odb
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
@@ -29,16 +29,14 @@ proc marker_count {report} {
 # Markers left by the route
 # ----------------------------------------------------------------------------
 
-# Routing the nets at a marker again in a later session was tried on the top.
-# With the wires of one net destroyed, detailed_route went over every tile
-# again and left 491 new spacing markers on M1 and M2 after its first pass,
-# so the markers left are only counted here and go to the sign-off DRC.
-set report $reports/5_3_route.drc.rpt
+# The markers left by the route, or by the repair after it, are counted here
+# and go to the sign-off DRC
+set report $reports/5_4_eco.drc.rpt
 if {![file exists $report]} {
-  error "fill: the route's marker report $report is missing"
+  error "fill: the marker report $report is missing"
 }
 set violations [marker_count $report]
-puts "fill: $violations router markers after the route"
+puts "fill: $violations router markers after the route and repair"
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

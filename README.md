@@ -74,7 +74,8 @@ two threads beside other runs.
 | `make dft` | scan shift and four-state reset simulations of both levels |
 | `make flat-timing` | flat timing of both levels in every mode at SS and FF |
 | `make vf_slice-route`, `make vf_top-route` | clock tree, global and detailed route of a level |
-| `make vf_slice-fill`, `make vf_top-fill` | the routed level with the router's last markers rerouted, fill and supplies (`6_final.odb`) |
+| `make vf_slice-eco`, `make vf_top-eco` | the routed level extracted, and where it misses setup, slew or 5 ps of hold, repaired and routed again (`5_4_eco.odb`) |
+| `make vf_slice-fill`, `make vf_top-fill` | fill and supplies of the routed level (`6_final.odb`) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own scripts (hours, outside CI; its steps were run one by one, not yet as one command) |
 | `make check-targets` | channel width, summed drop of both levels, utilization and SLVT share |
