@@ -99,8 +99,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed, or that touch a new or resized cell, are routed
-# again
+# Nets whose pins changed, or that touch a new or resized cell, get new
+# guides. Routing only those nets on the top left 732 markers after two
+# passes and then stopped on a pin without access point (DRT-1231) on a net
+# it had not touched, so every signal wire is routed again from the guides.
 set after [connections]
 set changed {}
 dict for {name pins} $after {
@@ -127,9 +129,14 @@ foreach name $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] nets routed again"
+puts "eco: [llength $changed] nets changed"
 
 global_route -end_incremental -congestion_report_file $reports/5_4_eco.congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $reports/5_4_eco.drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after detailed route"
