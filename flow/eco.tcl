@@ -60,35 +60,15 @@ if {![llength $found]} {
 # Repair
 # ----------------------------------------------------------------------------
 
-proc connections {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
-set masters {}
-set locked  {}
+# The cells of the routed level stay where they are, and only the new and
+# resized ones are legalized
+set locked {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set before [connections]
-
-# The cells of the routed level stay where they are, and only the new and
-# resized ones are legalized
-global_route -start_incremental
 repair_design
 source flow/hold_repair.tcl
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
@@ -99,44 +79,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed, or that touch a new or resized cell, get new
-# guides. Routing only those nets on the top left 732 markers after two
-# passes and then stopped on a pin without access point (DRT-1231) on a net
-# it had not touched, so every signal wire is routed again from the guides.
-set after [connections]
-set changed {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed $name
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend changed [$net getName]
-    }
-  }
-}
-set changed [lsort -unique $changed]
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] nets changed"
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
 
-global_route -end_incremental -congestion_report_file $reports/5_4_eco.congestion.rpt
+# The level is routed again whole, as in the route stages. Routing only the
+# changed nets of the top's run 4 left 732 markers after two passes and then
+# stopped on a pin without access point (DRT-1231) on a net that no change
+# had touched, and on run 6 the incremental global route of 216 changed nets
+# ended in congestion (GRT-0116).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/5_4_eco.congestion.rpt
 detailed_route -output_drc $reports/5_4_eco.drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after detailed route"
