@@ -60,6 +60,27 @@ if {![llength $found]} {
 # Repair
 # ----------------------------------------------------------------------------
 
+proc connections {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [connections]
+
 # The cells of the routed level stay where they are, and only the new and
 # resized ones are legalized
 set locked {}
@@ -69,6 +90,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
+global_route -start_incremental
 repair_design
 source flow/hold_repair.tcl
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
@@ -83,20 +106,50 @@ check_placement -verbose
 # Route
 # ----------------------------------------------------------------------------
 
-# The level is routed again whole, as in the route stages. Routing only the
-# changed nets of the top's run 4 left 732 markers after two passes and then
-# stopped on a pin without access point (DRT-1231) on a net that no change
-# had touched, and on run 6 the incremental global route of 216 changed nets
-# ended in congestion (GRT-0116).
+# Nets whose pins changed, or that touch a new or resized cell, get new
+# guides, and every other net keeps its own. Every signal wire is then
+# routed again from the guides: routing only the changed nets of the top's
+# run 4 left 732 markers after two passes and stopped on a pin without access
+# point (DRT-1231) on a net that no change had touched. New guides for every
+# net, tried on run 6, moved hold at FF from -0.0 ps before the repair to
+# -7.4 ps after it.
+set after [connections]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend changed [$net getName]
+    }
+  }
+}
+set changed [lsort -unique $changed]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] nets changed"
+
+# The incremental route of run 6's 216 changed nets ended with congestion
+# (GRT-0116), which the detailed route is left to resolve
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_4_eco.congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
-pin_access
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $reports/5_4_eco.congestion.rpt
 detailed_route -output_drc $reports/5_4_eco.drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after detailed route"
