@@ -60,8 +60,9 @@ TOP_REPAIR_SLEW_MARGIN       = 30
 
 # The routed level is repaired when its extracted parasitics give a setup or
 # slew miss, or less hold slack than the guard, and the repair keeps the
-# margin, both in ps. In the top's run 3 the sign-off command read hold
-# 3.3 ps worse than the flow's extraction.
+# margin, both in ps. Paths still under the guard after that repair take
+# slower cell flavours (flow/swap.tcl). In the top's run 3 the sign-off
+# command read hold 3.3 ps worse than the flow's extraction.
 export ECO_HOLD_GUARD         = 5
 export ECO_HOLD_MARGIN        = 10
 
@@ -77,6 +78,7 @@ CTS_TCL    := flow/load.tcl flow/cts.tcl flow/clock_leaves.tcl flow/hold_repair.
               flow/stage_report.tcl
 ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl
 ECO_TCL    := flow/load.tcl flow/eco.tcl flow/extract.tcl flow/hold_repair.tcl
+SWAP_TCL   := flow/load.tcl flow/swap.tcl flow/extract.tcl
 FILL_TCL   := flow/load.tcl flow/fill.tcl flow/stage_report.tcl
 FINAL_TCL  := flow/load.tcl flow/final.tcl flow/stage_report.tcl
 
@@ -123,7 +125,8 @@ $(call backend_stage,$(1),cts,5_1_cts.odb,$(BUILD_ROOT)/$(1)/5_dplace.odb constr
 $(call backend_stage,$(1),grt,5_2_grt.odb,$(BUILD_ROOT)/$(1)/5_1_cts.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=global $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),route,5_3_route.odb,$(BUILD_ROOT)/$(1)/5_2_grt.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=detailed $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),eco,5_4_eco.odb,$(BUILD_ROOT)/$(1)/5_3_route.odb constraints/$(1).func.sdc $(ECO_TCL),$($(1)_REPAIR_ENV) $(OPENROAD) flow/eco.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN)
-$(call backend_stage,$(1),fill,6_final.odb,$(BUILD_ROOT)/$(1)/5_4_eco.odb constraints/$(1).func.sdc $(FILL_TCL) $($(1)_SCRIPTS),$(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) FILL_CELLS)
+$(call backend_stage,$(1),swap,5_5_swap.odb,$(BUILD_ROOT)/$(1)/5_4_eco.odb constraints/$(1).func.sdc $(SWAP_TCL),$(OPENROAD) flow/swap.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) ECO_HOLD_GUARD)
+$(call backend_stage,$(1),fill,6_final.odb,$(BUILD_ROOT)/$(1)/5_5_swap.odb constraints/$(1).func.sdc $(FILL_TCL) $($(1)_SCRIPTS),$(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) FILL_CELLS)
 $(call backend_stage,$(1),final,6_final.v,$(BUILD_ROOT)/$(1)/6_final.odb constraints/$(1).func.sdc $(FINAL_TCL) $($(1)_SCRIPTS),$(OPENROAD) flow/final.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),gds,6_final.gds,$(BUILD_ROOT)/$(1)/6_final.odb flow/gds.py $(2),$$$$PYTHON_EXE flow/gds.py $(1),VT_FLAVORS MACRO_CELL)
 

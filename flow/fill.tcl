@@ -5,7 +5,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD)
 
-read_db $build/5_4_eco.odb
+read_db $build/5_5_swap.odb
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
