@@ -100,4 +100,5 @@ if {$swaps} {
   write_db $build/5_5_swap.odb
 } else {
   file copy -force $build/5_4_eco.odb $build/5_5_swap.odb
+  file mtime $build/5_5_swap.odb [clock seconds]
 }
