@@ -239,7 +239,8 @@ flat-timing:
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each, then the project's own
-# scripts on the final netlists. It takes hours and runs outside CI.
+# scripts on the final netlists. It takes hours and runs outside CI. The
+# sign-off runs write their figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff_runs
 
 # Every step runs even when one before it fails, and the target fails if any
@@ -247,8 +248,8 @@ SIGNOFF_OUT := $(BUILD_ROOT)/signoff_runs
 .PHONY: signoff check-targets
 signoff: vf_slice-views vf_top-views
 	@status=0; \
-	signoff run signoff/vf_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vf_slice || status=1; \
-	signoff run signoff/vf_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vf_top || status=1; \
+	signoff run signoff/vf_slice.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vf_slice || status=1; \
+	signoff run signoff/vf_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vf_top || status=1; \
 	$(MAKE) dft DFT_STAGE=6_final.v || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \

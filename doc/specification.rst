@@ -1024,16 +1024,17 @@ runs are not built yet.
 
 The RTL is frozen at commit 973422f, the last commit that changed ``rtl/``,
 with ``INFLIGHT_DEPTH`` at 24 and 64 entries in each slice's input queue.
-The first full pass of both levels through routing and the sign-off command
-called for no RTL change: the slice's sign-off ended in ``SIGNOFF PASS``, and
-what the top still misses is in its clock tree, its input hold and its
-repair (``signoff/pending``). From here an RTL change needs a reason from a
-report, a review row or a failing test, and its commit gives that reason.
-The cell, area and floorplan figures in this document come from the frozen
-RTL and the runs that the Tacora-VF run index lists. The slice outline
-(69.012 um x 176.040 um) is computed from the scan-inserted netlist as in
-section 9.1 and is kept by the late change, whose start is the routed slice
-of run 6.
+The full pass of both levels through routing and the sign-off command called
+for no RTL change. From a clean checkout, ``make signoff`` built both levels
+(slice run 7, top run 6), and the sign-off command passed each of them, as
+did flat timing and the scripts of section 12.4. The misses of the earlier
+top runs were in its clock tree, its input hold and its repair, and were
+closed in the flow. From here an RTL change needs a reason from a report, a
+review row or a failing test, and its commit gives that reason. The cell,
+area and floorplan figures in this document come from the frozen RTL and
+the runs that the Tacora-VF run index lists. The slice outline (69.012 um x
+176.040 um) is computed from the scan-inserted netlist as in section 9.1 and
+is kept by the late change, whose start is the routed slice of run 7.
 
 The following table gives the points that are still open.
 
@@ -1044,17 +1045,14 @@ The following table gives the points that are still open.
    * - Point
      - State
      - Section
-   * - top hold at one input
-     - The top's third run misses hold at FF by 0.085 ps from
-       ``req3_data[53]``, and flat timing, on the port budgets of the top's
-       constraints, misses at its request inputs by up to 14.1 ps in
-       ``shift`` at FF.
-     - 8.1
-   * - top clock slew
-     - 64.8 ps at TT on 12 clock pins of the router's gated trees, against
-       60 ps.
-     - 6.1
-   * - top data slew
-     - Five long nets reach up to 392.8 ps of slew at SS with extracted
-       parasitics, against 320 ps. They need repair on the routed database.
-     - 12.3
+   * - late change
+     - The dirty-release change of section 13 is specified and not built.
+     - 13
+   * - two COMMAND writes
+     - The Tacora-VF interface, section 9.2, lets two COMMAND writes less
+       than 8 ``ring_clk`` cycles apart arm the injection only once. The
+       design arms it twice for writes 4 or more edges apart, and slice
+       mutant 15 once at 4 and 5 edges, which that sentence allows, so the
+       mutant survives. Whether the sentence permits or requires a single
+       injection is to be settled.
+     - 4.5

@@ -10,10 +10,10 @@ Tacora-VF run index
 1 Runs
 ======
 
-Both levels have been taken through synthesis and detailed placement with
-the current RTL, which is not yet frozen. The slice was first synthesized as
-a trial with the 8-entry input queue, at two in-flight table depths, and
-again once the queue had grown to 64 entries. Synthesis ran at the slow
+Both levels have been taken from synthesis to GDS and sign-off with the RTL
+that is now frozen. The slice was first synthesized as a trial with the
+8-entry input queue, at two in-flight table depths, and again once the queue
+had grown to 64 entries. Synthesis ran at the slow
 corner with the project's synthesis script. A trial synthesis left no record
 of its own, so its figures are those of the commit that set the design from
 it. The following table gives every run so far and names its record.
@@ -142,6 +142,38 @@ it. The following table gives every run so far and names its record.
      - 0
      - 0 router markers after pass 5, 0 DRC markers judged
      - 3,220 um2 of cells, 23,138 instances
+   * - slice run 7, clean checkout (``runs/vf_slice_route.rst``, ``runs/signoff.rst``)
+     - GDS, views and sign-off
+     - +48.6 ps slow, sign-off
+     - 0.0 ps
+     - +7.2 ps, sign-off
+     - 0
+     - 0 router markers after pass 6
+     - 4,371 um2 of cells, 26,750 instances, SIGNOFF PASS
+   * - top run 4, leaves cut, boundary margin (``runs/vf_top_repair.rst``)
+     - flow extraction
+     - +38.9 ps slow, flow extraction
+     - 0.0 ps
+     - -3.0 ps fast on 15 scan connections, flow extraction
+     - 0
+     - 0 router markers after pass 5
+     - 3,466 um2 of cells, 24,253 instances
+   * - top run 5, hold margin 20 ps (``runs/vf_top_repair.rst``)
+     - clock tree, stopped
+     - not reached
+     - not reached
+     - hold repair stopped at 4,068 buffers
+     - not reached
+     - not run
+     - dropped
+   * - top run 6, clean checkout, ECO and swap (``runs/vf_top_repair.rst``, ``runs/signoff.rst``)
+     - GDS, views and sign-off
+     - +53.0 ps slow, sign-off
+     - 0.0 ps
+     - +5.2 ps fast, sign-off
+     - 0
+     - 0 router markers after pass 4 of the ECO's route, 0 DRC markers judged
+     - 3,355 um2 of cells, 24,159 instances, SIGNOFF PASS with ``--record``
    * - top trial on trial slice views (``runs/vf_top_clock_trial.rst``)
      - detailed route
      - +5.4 ps slow at global route
@@ -164,8 +196,7 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 2 Not yet run
 =============
 
-``make signoff`` has run as its separate steps, not yet as one command from a
-clean checkout. The top's scan shift simulation on its final netlist and the
-flat timing in ``shift`` are listed in ``runs/signoff.rst`` with what they
-reached. The bench results and the throughput figures are given in the
-Tacora-VF specification, sections 2 and 5.
+The late change of the Tacora-VF specification, section 13, is not built.
+The DRC deck of the sign-off command ran on a sample of each die's windows.
+The bench results and the throughput figures are given in the Tacora-VF
+specification, sections 2 and 5.

@@ -1,31 +1,31 @@
 name,figure,value
 vf_slice,bench_ops_per_cycle,2.6401
 vf_slice,bench_uncontended_latency_cycles,8
-vf_slice,cell_area_um2,4320.27
+vf_slice,cell_area_um2,4314.35
 vf_slice,core_area_um2,12111.6
 vf_slice,die_area_um2,12148.9
 vf_slice,excepted_endpoints,332
 vf_slice,exceptions,20
-vf_slice,hold_slack_ns,0.00788
+vf_slice,hold_slack_ns,0.007224
 vf_slice,max_delays_ns,1
 vf_slice,period_ns,1.111
-vf_slice,power_mw,29.7745
-vf_slice,setup_slack_ns,0.038804
+vf_slice,power_mw,29.7681
+vf_slice,setup_slack_ns,0.048556
 vf_slice,synth_cells,20748
 vf_slice,timed_endpoints,26340
-vf_slice,wire_length_um,161374
+vf_slice,wire_length_um,161311
 vf_top,bench_ops_per_cycle,2.6401
 vf_top,bench_uncontended_latency_cycles,8
-vf_top,cell_area_um2,3220.43
+vf_top,cell_area_um2,3354.84
 vf_top,core_area_um2,60443.5
 vf_top,die_area_um2,60443.5
 vf_top,excepted_endpoints,320
 vf_top,exceptions,21
-vf_top,hold_slack_ns,-8.5e-05
+vf_top,hold_slack_ns,0.005245
 vf_top,max_delays_ns,1
 vf_top,period_ns,1.111
-vf_top,power_mw,126.451
-vf_top,setup_slack_ns,0.035913
+vf_top,power_mw,126.685
+vf_top,setup_slack_ns,0.053047
 vf_top,synth_cells,15715
 vf_top,timed_endpoints,18526
-vf_top,wire_length_um,195573
+vf_top,wire_length_um,199044

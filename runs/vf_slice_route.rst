@@ -440,7 +440,47 @@ marker after its fifth pass, in 66 minutes:
 
 The routed slice is shown in ``runs/vf_slice_route.png``.
 
-7 Faults found and fixed
+7 Run 7, from a clean checkout
+==============================
+
+Run 7 is the slice of ``make signoff`` in a clean checkout with an empty
+build folder, at eight threads, built at commit 0193733 and carried through
+the new ECO stage at commit bf3f981. Its synthesis, scan netlist and clock
+tree stage gave exactly the figures of run 6. From global route on it
+differs (58 fewer cells added by the repairs there), which was not traced to
+its cause. The ECO stage found no miss on the extracted slice and passed it
+on unchanged. The following table compares the two runs.
+
+.. list-table:: Runs 6 and 7
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 6
+     - Run 7
+   * - Setup WNS, clock tree and global route
+     - +58.5 ps, +24.8 ps
+     - +58.5 ps, +22.2 ps
+   * - Hold WNS at FF, global route
+     - +10.0 ps
+     - +9.9 ps
+   * - Port registers from the mean, global route
+     - 57.4 ps
+     - 58.6 ps
+   * - Detailed route
+     - 8,415 markers after pass 0, none after pass 6, 66 min
+     - 8,454 markers after pass 0, none after pass 6, 47 min
+   * - Setup and hold WNS, flow extraction
+     - +47.7 ps, +7.9 ps
+     - +55.3 ps, +7.2 ps
+   * - Port registers from the mean, flow extraction
+     - 45.9 ps
+     - 46.1 ps
+   * - Instances, standard-cell area
+     - 26,808, 4,377.3 um2
+     - 26,750, 4,371.3 um2
+
+8 Faults found and fixed
 ========================
 
 Unbuffered test controls
@@ -482,10 +522,11 @@ The following table shows these faults before and after their fixes.
      - 231 ps
      - 43 ps
 
-8 Not checked
+9 Not checked
 =============
 
-Runs 1 to 5 wrote no routed database. Run 6 is the slice that the top uses,
-and its sign-off runs are recorded in ``runs/signoff.rst``. The router's
-markers were counted by the router alone, and the kit's DRC deck ran in the
-sign-off command on a sample of the die's windows only.
+Runs 1 to 5 wrote no routed database. Run 7 is the slice that the top of the
+clean-checkout run uses, and the sign-off runs of runs 6 and 7 are recorded
+in ``runs/signoff.rst``. The router's markers were counted by the router
+alone, and the kit's DRC deck ran in the sign-off command on a sample of the
+die's windows only.
