@@ -52,8 +52,11 @@ define stage
 $(BUILD_ROOT)/$(1)/hash/$(2): $(4) $(BUILD_ROOT)/$(1)/hash/settings FORCE
 	$$(call hash_stamp,$(2))
 
+# A stage that passes its input on as a copy keeps the input's time, so the
+# output is given the time of the stage
 $(BUILD_ROOT)/$(1)/$(3): $(BUILD_ROOT)/$(1)/hash/$(2)
 	$$(call run_stage,$(1),$(2),$(5))
+	@touch $$@
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD_ROOT)/$(1)/$(3)

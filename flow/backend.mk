@@ -92,6 +92,7 @@ $(BUILD_ROOT)/$(1)/hash/$(2): $(4) FORCE
 
 $(BUILD_ROOT)/$(1)/$(3): $(BUILD_ROOT)/$(1)/hash/$(2)
 	$$(call run_stage,$(1),$(2),$(5))
+	@touch $$@
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD_ROOT)/$(1)/$(3)
