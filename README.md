@@ -19,8 +19,9 @@ sign-off command passed the slice (`SIGNOFF PASS vf_slice`, slice run 7) and,
 run again with `--record` on the same layout, the top (`SIGNOFF PASS
 vf_top`, top run 6). Flat timing of both levels, the scan shift and reset
 simulations and all six targets of the project's own scripts passed. The RTL
-is frozen at commit 973422f. Items still open are listed in
-`signoff/pending` and in section 14 of `doc/specification.rst`.
+is frozen at commit 973422f. `signoff/pending` is empty, and the points still
+open (the late change and the wording of one interface rule) are in section
+14 of `doc/specification.rst`.
 
 ![Routed top: the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
