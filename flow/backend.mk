@@ -77,8 +77,8 @@ export FILL_CELLS             = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_
 CTS_TCL    := flow/load.tcl flow/cts.tcl flow/clock_leaves.tcl flow/hold_repair.tcl \
               flow/stage_report.tcl
 ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl
-ECO_TCL    := flow/load.tcl flow/eco.tcl flow/extract.tcl flow/hold_repair.tcl
-SWAP_TCL   := flow/load.tcl flow/swap.tcl flow/extract.tcl
+ECO_TCL    := flow/load.tcl flow/eco.tcl flow/extracted.tcl flow/extract.tcl flow/hold_repair.tcl
+SWAP_TCL   := flow/load.tcl flow/swap.tcl flow/extracted.tcl flow/extract.tcl
 FILL_TCL   := flow/load.tcl flow/fill.tcl flow/stage_report.tcl
 FINAL_TCL  := flow/load.tcl flow/final.tcl flow/stage_report.tcl
 

@@ -5,20 +5,8 @@
 set level $::env(LEVEL)
 set build $::env(BUILD)
 
-# Extraction drops the router's patches from the database, so it runs in a
-# session of its own
-set spef $build/5_4_eco.spef
-exec env EXTRACT_DB=$build/5_3_route.odb EXTRACT_SPEF=$spef \
-  openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-file delete -force $level.totCap
-
-read_db $build/5_3_route.odb
-source flow/load.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+source flow/extracted.tcl
+read_extracted $build/5_3_route.odb $build/5_4_eco.spef
 
 set block   [ord::get_db_block]
 set reports $build/reports

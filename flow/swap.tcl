@@ -10,18 +10,8 @@ set build $::env(BUILD)
 # run 6). The flavours of a cell share its footprint and pins, so such a path
 # is mended without routing: its launching register, or a cell on it, takes
 # the slower flavour (SLVT to LVT, LVT to RVT) while setup keeps its slack.
-set spef $build/5_5_swap.spef
-exec env EXTRACT_DB=$build/5_4_eco.odb EXTRACT_SPEF=$spef \
-  openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-file delete -force $level.totCap
-
-read_db $build/5_4_eco.odb
-source flow/load.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+source flow/extracted.tcl
+read_extracted $build/5_4_eco.odb $build/5_5_swap.spef
 
 # ----------------------------------------------------------------------------
 # Slower flavours
