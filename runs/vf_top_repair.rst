@@ -178,9 +178,9 @@ gave the following.
 
 Runs 4 and 5 ran outside make in build folders of their own, at seven
 threads, and their results were not signed off. The ECO stage's first form
-was tried on run 4 only and stopped there. After their shared start was moved into
-``flow/extracted.tcl``, the ECO and swap stages were run again at eight
-threads on run 6's routed database, in a build folder of their own, and
-wrote byte-identical databases. Whether the stages before them repeat
-exactly was not checked by a second build. The
-swap stage was seen to act on one path only.
+was tried on run 4 only and stopped there. After their shared start was
+moved into ``flow/extracted.tcl``, the ECO and swap stages were run again at
+eight threads on run 6's routed database, in a build folder of their own,
+and wrote byte-identical databases. Whether the stages before them repeat
+exactly was not checked by a second build. The swap stage was seen to act on
+one path only.
