@@ -66,8 +66,8 @@ model's tests, the testbench, mutants and coverage of both levels through
 `signoff`, the trace replay through the reference model, the proof of the
 reset bypass in test mode, the slice flow through global placement with the
 floorplan check, the SLVT share, and early sign-off of both levels. CI runs it
-through `.ci/run`; a clean clone of commit e16f93f passed it in 10 min 29 s at
-four threads beside other runs.
+through `.ci/run`; a clean clone of commit 0875a72 passed it in 10 min 45 s at
+four threads.
 
 | Command | Result |
 | --- | --- |
