@@ -87,3 +87,7 @@ min = 2.6
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 60450
