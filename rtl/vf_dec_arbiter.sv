@@ -2,7 +2,9 @@
 // vf_dec_arbiter.sv    Decision queues and two-channel round robin
 // ============================================================================
 
-module vf_dec_arbiter (
+module vf_dec_arbiter #(
+  parameter logic [3:0] BYPASS = 4'b1111
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
@@ -27,13 +29,21 @@ module vf_dec_arbiter (
   logic [3:0]                  grant;
 
   // ==========================================================================
-  // Queue heads, bypassed when empty
+  // Queue heads
   // ==========================================================================
 
+  // An empty queue is bypassed only where BYPASS is set. A slice without a
+  // station in between drives in_valid straight from its pin, and the round
+  // robin behind it would take most of the cycle on the top's side.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      offer[s]      = (count[s] != 3'd0) | in_valid[s];
-      offer_data[s] = (count[s] != 3'd0) ? entry[s][read_index[s]] : in_data[s];
+      if (BYPASS[s]) begin
+        offer[s]      = (count[s] != 3'd0) | in_valid[s];
+        offer_data[s] = (count[s] != 3'd0) ? entry[s][read_index[s]] : in_data[s];
+      end else begin
+        offer[s]      = count[s] != 3'd0;
+        offer_data[s] = entry[s][read_index[s]];
+      end
     end
   end
 

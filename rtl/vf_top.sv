@@ -348,7 +348,9 @@ module vf_top (
   assign arbiter_data[3:2]     = slice_dec_data[3:2];
   assign slice_dec_credit[3:2] = arbiter_credit[3:2];
 
-  vf_dec_arbiter u_arbiter (
+  // The south slices' decisions wait one cycle in the arbiter's queue, which
+  // keeps their pins clear of the round robin
+  vf_dec_arbiter #(.BYPASS (4'b0011)) u_arbiter (
     .clk       (clk),
     .rst_n     (clk_rst_n),
     .test_mode (test_mode),
