@@ -458,8 +458,9 @@ accepts exactly three of them, in consecutive cycles, and then holds its
 ``req*_ready`` at 0 until the slice takes one.
 
 Without contention, a decision is valid on the south pins 8 cycles after the
-cycle in which its request was accepted at the north pins, and never more
-than 11. A stream of lookups to one slice, with both ``dec*_ready`` at 1,
+cycle in which its request was accepted at the north pins for a line of
+slice 0 or 1, and 9 cycles after it for a line of slice 2 or 3, and never
+more than 11. A stream of lookups to one slice, with both ``dec*_ready`` at 1,
 returns one decision per cycle in steady state.
 
 8 Resets
@@ -619,8 +620,21 @@ after the packet's last byte passes the node.
 
 COMMAND is a one-shot event. It acts once, only when a ring write to it is
 decoded, and it is never repeated by the copy of settings that follows a
-reset of either domain. Two COMMAND writes less than 8 ``ring_clk`` cycles
-apart may arm the injection only once.
+reset of either domain. A write of 1 to bit 0 arms the injection within 8
+``ring_clk`` cycles after the packet's last byte passes the node. The
+injection stays armed until the slice writes a directory word, and arming it
+again before then adds no second injection.
+
+Two packets to one node are at least 4 ``ring_clk`` cycles apart (section
+9.1). Two COMMAND writes to one slice arm the injection twice at any spacing,
+down to these 4 cycles between the last bytes of their packets. When the
+slice writes at least one directory word in every ``ring_clk`` cycle from the
+first packet's last byte until 8 ``ring_clk`` cycles after the second's, two
+words are written with an inverted tag parity bit. When it writes none in
+that time, only the next word that it writes is inverted. With directory
+writes in part of that time, the count is 1 or 2. For three or more COMMAND
+writes that follow each other at less than 8 ``ring_clk`` cycles, the number
+of injections is free.
 
 9.3 Top registers
 -----------------

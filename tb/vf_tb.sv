@@ -1834,11 +1834,80 @@ module vf_tb;
     check_registers(1'b0);
   endtask
 
+  // Two COMMAND writes to slice s whose last bytes are 'spacing' ring cycles
+  // apart. The slice rewrites one line of a set untouched since reset, so a
+  // word with bad tag parity sits in way 0 and the next allocation finds it,
+  // counts it in PARITY_ERRORS and writes way 0 again. The model therefore
+  // keeps the directory right without knowing which words were inverted, and
+  // only the counter shows how many were.
+  task automatic command_pair(input int s, input int spacing, input bit busy);
+    logic [39:0] line;
+    logic [15:0] first_id;
+    logic [15:0] second_id;
+    logic [15:0] count;
+    longint      stop_edge;
+    int          expected;
+    string       mode;
+
+    line = make_line(26'h3C_0000 + 26'(s), 8'h71 + 8'(s), 2'(s), 4'd9);
+    expected = busy ? 2 : 1;
+    mode = busy ? "during writes" : "while quiet";
+    send_op(s, ALLOC_SKIPPED, line);
+    wait_slices_idle(1 << s);
+
+    // busy: an allocation about every 4 cycles throughout
+    if (busy) begin
+      for (int k = 0; k < 4; k++) begin
+        send(s, 3, update_request(ALLOC_SKIPPED, line));
+      end
+    end
+
+    ring_issue(s + 1, 1'b1, REG_COMMAND, 8'h01, first_id);
+    repeat (spacing - 4) begin
+      ring_queue.push_back({1'b0, 8'h00, 16'd0});
+    end
+    ring_issue(s + 1, 1'b1, REG_COMMAND, 8'h01, second_id);
+
+    stop_edge = -1;
+    while (stop_edge < 0 || ring_edge < stop_edge) begin
+      @(posedge clk);
+      if (stop_edge < 0 && ring_done[second_id % 256]) begin
+        stop_edge = ring_edge + 10;
+      end
+      if (busy && chan_queue[s].size() < 4) begin
+        send(s, 3, update_request(ALLOC_SKIPPED, line));
+      end
+    end
+    if (ring_data_edge[second_id % 256] - ring_data_edge[first_id % 256] != spacing) begin
+      fail($sformatf("bench fault: COMMAND packets %0d ring cycles apart, %0d intended",
+                     ring_data_edge[second_id % 256] - ring_data_edge[first_id % 256], spacing));
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      send(s, 3, update_request(ALLOC_SKIPPED, line));
+    end
+    wait_slices_idle(1 << s);
+    read_counter(s + 1, REG_PARITY, count);
+    if (count != 16'(parity_errors[s] + expected)) begin
+      error($sformatf("slice %0d: two COMMAND writes %0d ring cycles apart %s inverted %0d words, expected %0d",
+                      s, spacing, mode, int'(16'(count - parity_errors[s])), expected));
+    end
+    parity_errors[s] = count;
+  endtask
+
   task automatic test_parity();
     logic [25:0] tags [6];
     logic [7:0]  set_a;
     logic [7:0]  set_b;
     logic [7:0]  set_c;
+
+    // two COMMAND writes at the shortest spacing and one more
+    for (int s = 0; s < 4; s++) begin
+      command_pair(s, 4, 1'b1);
+      command_pair(s, 5, 1'b1);
+      command_pair(s, 4, 1'b0);
+    end
+
     hot_setup(3, 6);
     gen_mode         = GEN_HOT;
     gen_slices       = 4'hF;
