@@ -28,6 +28,14 @@ export PORT_BUFFER            = BUFx12f_ASAP7_75t_R
 SLICE_CLOCK_LEAF_SPAN        = 0
 TOP_CLOCK_LEAF_SPAN          = 40
 
+# Each leaf of registers and, at the top, each slice are brought within this
+# many ps of the arrival that 95% of the registers reach, by clock buffers
+# ahead of them, once the tree is built and again on the global routes
+# (flow/clock_balance.tcl); 0 leaves the trees as built. The gated trees
+# left 88.9 ps of skew at the top's final and 88.6 ps at the slice's.
+SLICE_CLOCK_BALANCE_TOLERANCE = 15
+TOP_CLOCK_BALANCE_TOLERANCE   = 15
+
 # Hold margin of every repair, in ps, for the few ps that flat timing of the
 # slices inside the top reads worse than the slice alone
 export HOLD_MARGIN            = 10
@@ -74,9 +82,10 @@ export FILL_CELLS             = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_
 # Stages after placement
 # ----------------------------------------------------------------------------
 
-CTS_TCL    := flow/load.tcl flow/cts.tcl flow/clock_leaves.tcl flow/hold_repair.tcl \
+CTS_TCL    := flow/load.tcl flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl \
+              flow/hold_repair.tcl flow/stage_report.tcl
+ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
               flow/stage_report.tcl
-ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl
 ECO_TCL    := flow/load.tcl flow/eco.tcl flow/extracted.tcl flow/extract.tcl flow/hold_repair.tcl
 SWAP_TCL   := flow/load.tcl flow/swap.tcl flow/extracted.tcl flow/extract.tcl
 FILL_TCL   := flow/load.tcl flow/fill.tcl flow/stage_report.tcl
@@ -101,18 +110,20 @@ endef
 BACKEND_SETTINGS  := PLATFORM_DIR VT_FLAVORS SITE MACRO_CELL MIN_ROUTING_LAYER CLOCK_MIN_LAYER \
                      CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_CLUSTER_SIZE \
                      CLOCK_CLUSTER_DIAMETER PORT_BUFFER HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_END_ITER
-vf_slice_SETTINGS := SLICE_MAX_LAYER BAND_LAYER SLICE_CLOCK_LEAF_SPAN \
+vf_slice_SETTINGS := SLICE_MAX_LAYER BAND_LAYER SLICE_CLOCK_LEAF_SPAN SLICE_CLOCK_BALANCE_TOLERANCE \
                      SLICE_BOUNDARY_HOLD_MARGIN SLICE_REPAIR_SLEW_MARGIN
 vf_top_SETTINGS   := TOP_MAX_LAYER SLICE_CLOCK_TOLERANCE TOP_CLOCK_CLUSTER_SIZE \
-                     TOP_CLOCK_CLUSTER_DIAMETER TOP_CLOCK_LEAF_SPAN \
+                     TOP_CLOCK_CLUSTER_DIAMETER TOP_CLOCK_LEAF_SPAN TOP_CLOCK_BALANCE_TOLERANCE \
                      TOP_BOUNDARY_HOLD_MARGIN TOP_REPAIR_SLEW_MARGIN
 
 # The settings above that differ between the levels, as each level's stages
 # read them
 vf_slice_REPAIR_ENV := CLOCK_LEAF_SPAN=$(SLICE_CLOCK_LEAF_SPAN) \
+                       CLOCK_BALANCE_TOLERANCE=$(SLICE_CLOCK_BALANCE_TOLERANCE) \
                        BOUNDARY_HOLD_MARGIN=$(SLICE_BOUNDARY_HOLD_MARGIN) \
                        REPAIR_SLEW_MARGIN=$(SLICE_REPAIR_SLEW_MARGIN)
 vf_top_REPAIR_ENV   := CLOCK_LEAF_SPAN=$(TOP_CLOCK_LEAF_SPAN) \
+                       CLOCK_BALANCE_TOLERANCE=$(TOP_CLOCK_BALANCE_TOLERANCE) \
                        BOUNDARY_HOLD_MARGIN=$(TOP_BOUNDARY_HOLD_MARGIN) \
                        REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN)
 

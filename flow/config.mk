@@ -119,5 +119,12 @@ export TOP_M9_PITCH          = 12.960
 
 export SLICE_PLACE_DENSITY   = 0.62
 export TOP_PLACE_DENSITY     = 0.45
+
+# Longest net in um that the repair at placement leaves without a buffer,
+# where 0 keeps the tool's own bound (178 um). The top's router drives the
+# slices' request pins from inverters over up to 100 um of M5, and one such
+# net read 314 ps of slew at sign-off against the limit of 320 ps.
+export SLICE_MAX_WIRE_LENGTH = 0
+export TOP_MAX_WIRE_LENGTH   = 60
 export MIN_ROUTING_LAYER     = M2
 export CLOCK_MIN_LAYER       = M4

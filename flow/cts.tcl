@@ -152,6 +152,15 @@ if {$level eq "vf_top"} {
 }
 
 # ----------------------------------------------------------------------------
+# Balance of the leaves and slice branches
+# ----------------------------------------------------------------------------
+
+if {$::env(CLOCK_BALANCE_TOLERANCE) > 0} {
+  source flow/clock_balance.tcl
+  balance_clocks cts $::env(CLOCK_BALANCE_TOLERANCE) 4
+}
+
+# ----------------------------------------------------------------------------
 # Repair with the built tree
 # ----------------------------------------------------------------------------
 
@@ -170,8 +179,11 @@ repair_timing -setup -repair_tns 100
 # strip beside the macro pins
 source flow/hold_repair.tcl
 repair_hold constraints/$level.func.sdc
+
+# No optimize_mirroring here: from one placement it mirrored 10,819
+# instances in two runs and 10,820 in a third, at the same thread count,
+# and the level then differed from global route on
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

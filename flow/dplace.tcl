@@ -22,8 +22,15 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 if {$level eq "vf_slice"} {
   buffer_ports
+  set max_wire_length $::env(SLICE_MAX_WIRE_LENGTH)
+} else {
+  set max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 }
-repair_design
+if {$max_wire_length > 0} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # ----------------------------------------------------------------------------
