@@ -242,8 +242,8 @@ flat-timing:
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each, then the project's own
-# scripts on the final netlists. It takes hours and runs outside CI. The
-# sign-off runs write their figures to runs/signoff.csv.
+# scripts on the final netlists. It takes hours and runs outside CI. Each
+# sign-off run compares its figures with runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff_runs
 
 # Every step runs even when one before it fails, and the target fails if any
@@ -251,12 +251,19 @@ SIGNOFF_OUT := $(BUILD_ROOT)/signoff_runs
 .PHONY: signoff check-targets
 signoff: vf_slice-views vf_top-views
 	@status=0; \
-	signoff run signoff/vf_slice.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vf_slice || status=1; \
-	signoff run signoff/vf_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vf_top || status=1; \
+	signoff run signoff/vf_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vf_slice || status=1; \
+	signoff run signoff/vf_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vf_top || status=1; \
 	$(MAKE) dft DFT_STAGE=6_final.v || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
 	exit $$status
+
+# A new record of the figures, written only after a deliberate change of
+# them, whose commit gives the reason
+.PHONY: record
+record: vf_slice-views vf_top-views
+	signoff run signoff/vf_slice.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vf_slice
+	signoff run signoff/vf_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vf_top
 
 # Channel width, summed drop of both levels, utilization and SLVT share
 check-targets:

@@ -59,8 +59,12 @@ source /opt/signoff/sdc.tcl
 
 set shift_outside 4000
 
+# Slice 0's scan inputs come straight from the top's scan ports, which have
+# 4 ns outside the top already, so the top keeps 4.5 ns at every scan input
+set scan_outside  4500
+
 # clk: channels, reset and scan chains 0 to 3
-set clk_inputs  [get_ports {rst_n req_valid req_data[*] dec_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set clk_inputs  [get_ports {rst_n req_valid req_data[*] dec_credit}]
 set clk_outputs [get_ports {req_credit dec_valid dec_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set clk_edge    [at_mean_arrival clk]
 
@@ -69,8 +73,12 @@ set_input_delay  {*}$clk_edge -min 0              $clk_inputs
 set_output_delay {*}$clk_edge -max $shift_outside $clk_outputs
 set_output_delay {*}$clk_edge -min 0              $clk_outputs
 
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$clk_edge -max $scan_outside $clk_scan_inputs
+set_input_delay  {*}$clk_edge -min 0             $clk_scan_inputs
+
 # ring_clk: ring node, reset and scan chain 4
-set ring_inputs  [get_ports {ring_rst_n ring_in_data[*] ring_in_valid scan_in[4]}]
+set ring_inputs  [get_ports {ring_rst_n ring_in_data[*] ring_in_valid}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[4]}]
 set ring_edge    [at_mean_arrival ring_clk]
 
@@ -78,6 +86,9 @@ set_input_delay  {*}$ring_edge -max $shift_outside $ring_inputs
 set_input_delay  {*}$ring_edge -min 0              $ring_inputs
 set_output_delay {*}$ring_edge -max $shift_outside $ring_outputs
 set_output_delay {*}$ring_edge -min 0              $ring_outputs
+
+set_input_delay  {*}$ring_edge -max $scan_outside [get_ports scan_in[4]]
+set_input_delay  {*}$ring_edge -min 0             [get_ports scan_in[4]]
 
 # ----------------------------------------------------------------------------
 # Strap and clock crossings

@@ -284,6 +284,15 @@ have skid registers, so ``dec*_ready`` is registered before it reaches any
 logic. The order of decisions across the two channels is free (Tacora-VF
 interface, section 6).
 
+An empty queue is bypassed only for the north slices, whose decisions come
+from the decision station's registers. A south slice's decision is written
+into its queue and offered from there one cycle later, so its pins meet only
+the queue's write enables and count in the top. With the bypass, the round
+robin, the egress multiplexer and its fan-out stood behind the south slices'
+``dec_valid`` pins, and flat timing of slice run 7 and top run 6 gave the top
+830 ps and 840 ps of its 667 ps share there (section 8.2). The south slices'
+credit loop grows to four cycles, within the six entries.
+
 4.5 Register ring
 -----------------
 
@@ -325,14 +334,16 @@ side.
    Hit register, DC                                 slice  5            6
    Decision port                                    slice  6            7
    Decision station                                 top    7            none
-   Arbiter output and south port register           top    8            8
+   Arbiter queue                                    top    none         8
+   Arbiter output and south port register           top    8            9
    ===============================================  =====  ===========  ===========
 
-The decision is valid on the south pins in cycle 8 for every slice. The
-limit is 11 cycles (Tacora-VF interface, section 7), and the three spare
-cycles are kept for a station or queue cycle that placement may need. The
-latency run (section 12.2) measures 8 cycles under ``signoff`` bench at both
-levels.
+The decision is valid on the south pins in cycle 8 for a north slice and in
+cycle 9 for a south slice, whose decision waits one cycle in the arbiter's
+queue (section 4.4). The limit is 11 cycles (Tacora-VF interface, section
+7), and the two spare cycles are kept for a station or queue cycle that
+placement may need. The latency run (section 12.2) measures 9 cycles under
+``signoff`` bench at both levels.
 
 6 Clocks and resets
 ===================
@@ -373,6 +384,49 @@ At the top, every leaf with more than 10 sinks, or whose sinks span more than
 40 um in half the perimeter of their box, is cut into stretches. Each
 stretch is driven by a copy of the leaf buffer from the same net, so that
 its sinks stay at the depth of the leaf.
+
+The tree builder balances the trees behind clock gates against the free
+tree only coarsely, and global routing slows the long leaves of the gated
+trees further. In top run 6 the router's gated registers saw ``clk`` at
+413 ps and the input queues' at up to 502 ps, around a mean of 467 ps, and
+in slice run 7 the skew grew from 47.5 ps after the tree to 99.1 ps at global
+route. At both levels, once the trees (and at the top the slice branches)
+are built, and again on the global routes, every leaf net of registers and
+every slice is therefore brought within 15 ps of the target arrival by a
+clock buffer ahead of its registers. Buffers can only delay, so the target
+is 15 ps under the mean arrival of the leaf that 95% of the registers
+reach, or the mean of all where that is later.
+
+The following table gives the clock targets of ``clk`` at the SS corner with
+extracted parasitics, counted at the flip-flops of each level as flat timing
+of both levels sees them. Clock gates and macros are left out.
+
+.. table:: Clock targets
+
+   =====================================  ================  ===========================
+   Figure                                 Target            Derived from
+   =====================================  ================  ===========================
+   skew within a level                    at most 55.5 ps   5% of the period
+   mean of a slice against the top's      within 15 ps      half a clock buffer
+   top insertion delay                    330 to 500 ps     slice latency, OCV
+   slice insertion delay                  150 to 440 ps     tree depth, top branch
+   =====================================  ================  ===========================
+
+Skew within a level takes at most 5% of the period from a path's setup, the
+share that the sign-off command already allows a port register from the
+mean. At FF the spread is about 0.6 times that at SS, about 33 ps, which the
+repairs' hold margin of 10 ps and the 20 ps more at boundary registers
+(section 8.1) cover together. The top's registers must be reached no earlier
+than the slice's own latency (263 ps in its slow model) plus a branch of at
+least a driver and a buffer from the clock port (about 65 ps), so the top's
+insertion delay is at least 330 ps. Paths from the ports have no common
+clock path, and the early and late derates of 5% then act on the whole
+insertion delay. At 500 ps that is 50 ps at SS and about 30 ps at FF, again
+what the boundary hold margin covers, which sets the top's upper bound. The
+slice must stay at least one branch under that bound (440 ps), and its
+6,224 flip-flops in leaves of 20 need at least three levels of tree (about
+150 ps). scripts/check_targets.py measures every figure from flat timing in
+``func`` at SS.
 
 The crossings between the domains are the settings transfer, the one-shot
 commands and the counter snapshots of section 4.5, and the reset inputs.
@@ -558,8 +612,16 @@ external delay of 4 ns instead. The following table gives the budgets.
    ==================================================  ========  ==============  ===========
    channel, credit and chain 0 to 3 scan pins (func)   1.111 ns  0.667 ns (60%)  0.444 ns
    ring and chain 4 scan pins (func)                   10 ns     4 ns            6 ns
-   all timed pins (shift)                              10 ns     4 ns            6 ns
+   scan inputs (shift)                                 10 ns     4.5 ns          5.5 ns
+   all other timed pins (shift)                        10 ns     4 ns            6 ns
    ==================================================  ========  ==============  ===========
+
+The scan inputs of slice 0 come straight from the top's ``scan_in`` ports,
+whose own external delay is 4 ns, so the top's side of those pins holds the
+4 ns, the port buffer and the wire to slice 0 (84 to 106 ps in flat timing
+of slice run 7 and top run 6). The top therefore takes 4.5 ns at every scan
+input in ``shift``, and the slice 5.5 ns, which its paths of under 0.3 ns
+meet easily.
 
 Both levels subtract the 33 ps uncertainty from their share, so the slice
 keeps 0.444 - 0.033 = 0.411 ns and the top 0.667 - 0.033 = 0.634 ns at a
@@ -568,7 +630,12 @@ inputs are driven by BUFx4_ASAP7_75t_R and its outputs carry 10 fF. The
 strap ``node_id``, which the top ties to a constant, and the reset pins, which
 enter the slice's own synchronizers, fall under the bound of section 6.1 in
 ``func``. The split is checked again against placed wire lengths and by flat
-timing across both levels (section 12.4).
+timing across both levels (section 12.4), which divides the worst setup path
+through each pin group of each slice at the pin and fails when either side
+exceeds its share. Both sides count from the mean arrival of ``clk`` at all
+registers of the flat design, so a slice whose clock arrives early or late
+against that mean moves time from one side to the other. The budget table
+with the measured delays is part of the Tacora-VF integration notes.
 
 9 Floorplan
 ===========
@@ -938,7 +1005,11 @@ when it cannot run. The following table gives them.
    four-state reset simulation  in Icarus, no control output is unknown after reset      top
    flat timing                  setup and hold slack not negative across both levels,    both
                                 from each level's final netlist and extracted
-                                parasitics, in both modes at the slow and fast corners
+                                parasitics, in both modes at the slow and fast corners,
+                                and each side of every slice pin group within its
+                                share (section 8.2)
+   clock targets                skew, slice offset and insertion delay of ``clk`` as     both
+                                section 6.1 gives them, from flat timing
    utilization                  starting utilization of the slice 54%, within the        slice
                                 rounding of the width to one site
    SLVT share                   SLVT cells at most 25% of the cells of each level        both

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_targets.py    Channel width, summed IR drop, utilization and SLVT share
+# check_targets.py    Channel width, IR drop, utilization, SLVT and clocks
 # ============================================================================
 
 import argparse
@@ -30,6 +30,14 @@ CHANNEL_UM          = 12.0
 IR_DROP_PERCENT     = 3.0
 UTILIZATION_PERCENT = 54.0
 SLVT_PERCENT        = 25.0
+
+# Clock targets of section 6.1, in ps at the slow corner: the spread of
+# each level's flip-flops, each slice's mean against the top's, and the
+# insertion delay of each level
+CLOCK_SKEW_PS        = 55.5
+SLICE_OFFSET_PS      = 15.0
+TOP_INSERTION_PS     = (330.0, 500.0)
+SLICE_INSERTION_PS   = (150.0, 440.0)
 
 SLICE      = "vf_slice"
 TOP        = "vf_top"
@@ -285,6 +293,60 @@ def check_slvt(targets, level, path):
 
 
 # ----------------------------------------------------------------------------
+# Clock skew and insertion delay
+# ----------------------------------------------------------------------------
+
+def clock_rows(path):
+    # CLOCK clk OWNER registers mean min max skew [slice clock pin]
+    rows = {}
+    with open(path) as log:
+        for line in log:
+            if not line.startswith("CLOCK ") or line.split()[1] == "clock":
+                continue
+            fields = line.split()
+            if fields[1] != "clk":
+                continue
+            if len(fields) not in (8, 9):
+                raise ValueError(f"{path}: unparsed clock line: {line.strip()}")
+            values = [float(field) for field in fields[4:]]
+            rows[fields[2]] = dict(zip(("mean", "low", "high", "skew", "pin"), values))
+    if "top" not in rows or len([key for key in rows if key.startswith("u_slice")]) != 4:
+        raise ValueError(f"{path} holds no clock arrival of the top and four slices")
+    if any("pin" not in row for key, row in rows.items() if key.startswith("u_slice")):
+        raise ValueError(f"{path}: a slice's clock line has no clock pin arrival")
+    return rows
+
+
+def check_clocks(targets, path):
+    rows = clock_rows(path)
+    top = rows["top"]
+    slices = sorted(key for key in rows if key.startswith("u_slice"))
+
+    skews = [("top", top["skew"])] + [(key, rows[key]["skew"]) for key in slices]
+    worst_level, worst = max(skews, key=lambda entry: entry[1])
+    targets.result("clk skew", f"{worst:.1f} ps ({worst_level})",
+                   f"at most {CLOCK_SKEW_PS:g} ps a level", worst <= CLOCK_SKEW_PS, [path],
+                   [f"{key} {skew:.1f} ps" for key, skew in skews])
+
+    offsets = [(key, rows[key]["mean"] - top["mean"]) for key in slices]
+    worst_slice, offset = max(offsets, key=lambda entry: abs(entry[1]))
+    targets.result("slice clk offset", f"{offset:+.1f} ps ({worst_slice})",
+                   f"within {SLICE_OFFSET_PS:g} ps of the top",
+                   abs(offset) <= SLICE_OFFSET_PS, [path])
+
+    low, high = TOP_INSERTION_PS
+    targets.result("top clk insertion", f"{top['mean']:.1f} ps", f"{low:g} to {high:g} ps",
+                   low <= top["mean"] <= high, [path])
+    insertions = [(key, rows[key]["mean"] - rows[key]["pin"]) for key in slices]
+    low, high = SLICE_INSERTION_PS
+    failing = [entry for entry in insertions if not low <= entry[1] <= high]
+    shortest = min(entry[1] for entry in insertions)
+    longest = max(entry[1] for entry in insertions)
+    targets.result("slice clk insertion", f"{shortest:.1f} to {longest:.1f} ps",
+                   f"{low:g} to {high:g} ps", not failing, [path])
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -301,6 +363,9 @@ def main():
                         help="slice netlist or DEF for SLVT (default: layout/final.v of its run)")
     parser.add_argument("--top-netlist",
                         help="top netlist or DEF for SLVT (default: layout/final.v of its run)")
+    parser.add_argument("--flat-log",
+                        help="log of flat timing in func at the slow corner (default: "
+                             "flat/logs/func.slow.log beside the top's build folder)")
     args = parser.parse_args()
 
     build = os.path.dirname(os.path.dirname(os.path.abspath(args.top_database)))
@@ -308,6 +373,7 @@ def main():
         os.path.relpath(os.path.join(build, SLICE, "2_floorplan.odb"))
     slice_netlist = args.slice_netlist or os.path.join(args.slice_signoff, "layout", "final.v")
     top_netlist = args.top_netlist or os.path.join(args.top_signoff, "layout", "final.v")
+    flat_log = args.flat_log or os.path.relpath(os.path.join(build, "flat", "logs", "func.slow.log"))
     targets = Targets()
 
     try:
@@ -323,6 +389,11 @@ def main():
                        [floorplan], [str(error)])
     check_slvt(targets, SLICE, slice_netlist)
     check_slvt(targets, TOP, top_netlist)
+    try:
+        check_clocks(targets, flat_log)
+    except UNREADABLE as error:
+        targets.result("clk skew", "unread", f"at most {CLOCK_SKEW_PS:g} ps a level", False,
+                       [flat_log], [str(error)])
 
     if targets.failed:
         print(f"FAIL  {targets.failed} of {targets.count} targets")

@@ -198,7 +198,7 @@ lassign [level_views vf_top $top_build TOP_SPEF] top_netlist top_spef top_source
 # ============================================================================
 
 # The kit's libraries repeat two harmless warnings for every library read
-suppress_msg 1111 1212
+suppress_msg 1111 1212 1010
 sta::set_thread_count $threads
 
 read_kit_liberty $process
@@ -486,6 +486,71 @@ foreach delay {max min} check {setup hold} {
 }
 
 # ============================================================================
+# Clock arrival at the registers of each level
+# ============================================================================
+
+# Latest arrival at the clock pin of every flip-flop, for the top's own and
+# for each slice, as the clock targets of the specification (section 6.1)
+# count them. Clock gates and macros are left out.
+puts ""
+puts "-- clock arrival at the registers (ps)"
+puts [format "%-6s %-9s %-8s %9s %9s %9s %9s %9s %9s" CLOCK clock owner registers mean min max skew "clock pin"]
+foreach clock {clk ring_clk} {
+  set all_times {}
+  foreach key [concat top $slices] {
+    set times {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(ICG|fakeram)} [get_property $cell ref_name]]} {
+        continue
+      }
+      set cell_name [get_full_name $cell]
+      set pin_owner top
+      foreach slice $slices {
+        if {[string match $slice/* $cell_name]} {
+          set pin_owner $slice
+        }
+      }
+      if {$pin_owner ne $key} {
+        continue
+      }
+      set time [get_property $pin arrival_max_rise]
+      if {$time ne "" && abs($time) < 1e6} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      fail "no clock arrival at the $clock registers of $key"
+    }
+    lappend all_times {*}$times
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    # A slice's clock pin is hierarchical in the flat netlist, so the time at
+    # the pin is read at the first leaf pin that its net reaches inside
+    set pin_time ""
+    if {$key ne "top"} {
+      foreach pin [get_pins -of_objects [get_nets $key/$clock]] {
+        set time [get_property $pin arrival_max_rise]
+        if {[$pin is_leaf] && [get_property $pin direction] eq "input" && $time ne "" &&
+            abs($time) < 1e6 && ($pin_time eq "" || $time < $pin_time)} {
+          set pin_time $time
+        }
+      }
+      if {$pin_time eq ""} {
+        fail "no clock arrival inside $key at its $clock pin"
+      }
+      set pin_time [format %.1f $pin_time]
+    }
+    puts [format "%-6s %-9s %-8s %9d %9.1f %9.1f %9.1f %9.1f %9s" CLOCK $clock $key [llength $times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}] $pin_time]
+  }
+  set low  [tcl::mathfunc::min {*}$all_times]
+  set high [tcl::mathfunc::max {*}$all_times]
+  puts [format "%-6s %-9s %-8s %9d %9.1f %9.1f %9.1f %9.1f" CLOCK $clock all [llength $all_times] \
+    [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}] $low $high [expr {$high - $low}]]
+}
+
+# ============================================================================
 # Slice boundary against the budget split
 # ============================================================================
 
@@ -499,15 +564,21 @@ set ring_period [get_property [get_clocks ring_clk] period]
 set mean_clock  [mean_clock_arrival clk]
 set mean_ring   [mean_clock_arrival ring_clk]
 
-# Share of the top and of the slice: 60% and 40% of the clk period in func,
-# 4 ns outside and 6 ns inside for the ring, and for every pin in shift
+# Share of the top and of the slice (specification, section 8.2): 60% and
+# 40% of the clk period in func, 4 ns outside and 6 ns inside for the ring
+# and for every pin in shift, except the scan inputs in shift, where the top
+# takes 4.5 ns because slice 0's come straight from the top's scan ports
 proc shares {pin_name} {
   global mode clk_period
   set ring [regexp {^(ring_|scan_.*\[4\])} $pin_name]
+  set clock [expr {$ring ? "ring_clk" : "clk"}]
   if {$mode eq "func" && !$ring} {
     return [list clk [expr {0.6 * $clk_period}] [expr {0.4 * $clk_period}]]
   }
-  return [list [expr {$ring ? "ring_clk" : "clk"}] 4000.0 6000.0]
+  if {$mode eq "shift" && [string match scan_in* $pin_name]} {
+    return [list $clock 4500.0 5500.0]
+  }
+  return [list $clock 4000.0 6000.0]
 }
 
 # Arrival at a pin on the edge whose slack is the path's
@@ -532,6 +603,7 @@ puts ""
 puts "-- slice boundary: worst setup path through each pin group, launching and capturing side (ps)"
 puts [format "%-9s %-14s %-4s %9s %9s %7s %9s %7s  %s" slice pins dir slack top share slice share verdict]
 set over 0
+set over_paths {}
 foreach slice $slices {
   set groups [dict create]
   foreach hier_pin [get_pins -of_objects [get_cells $slice]] {
@@ -598,7 +670,15 @@ foreach slice $slices {
     }
     puts [format "%-9s %-14s %-4s %9.1f %9.1f %7.0f %9.1f %7.0f  %s" $slice $bus $dir \
       $slack $top_side $top_share $slice_side $slice_share $verdict]
+    if {$verdict ne "within"} {
+      lappend over_paths $pins
+    }
   }
+}
+foreach pins $over_paths {
+  puts ""
+  puts "-- over its share: [get_full_name [lindex $pins 0]] and its group"
+  report_checks -path_delay max -through $pins -fields {slew cap fanout} -digits 1
 }
 
 # ============================================================================
@@ -623,7 +703,7 @@ if {$dropped} {
 if {$over} {
   lappend notes "$over pin groups over their share"
 }
-set verdict [expr {$setup_wns >= 0 && $hold_wns >= 0 ? "PASS" : "FAIL"}]
+set verdict [expr {$setup_wns >= 0 && $hold_wns >= 0 && !$over ? "PASS" : "FAIL"}]
 puts ""
 puts "run time [expr {[clock seconds] - $started}] s"
 puts [format "VERDICT %s flat %s %s %s: setup WNS %.1f ps (%d failing), hold WNS %.1f ps (%d failing)%s" \

@@ -40,7 +40,8 @@ sdc  = ["constraints/vf_slice.shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The top takes 60% of the clk period at every clk pin of the slice, as the
-# slice's SDC derives. Ring ports and chain 4 keep the top's 4 ns.
+# slice's SDC derives. Ring ports and chain 4 keep the top's 4 ns, and the
+# scan inputs get 4.5 ns in shift, where slice 0's come from the top's ports.
 
 [[timing.port]]
 name      = "ring_*"
@@ -69,6 +70,12 @@ input_ns  = [0.0, 0.667]
 output_ns = [0.0, 0.667]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "*"
