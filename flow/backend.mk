@@ -84,8 +84,8 @@ export FILL_CELLS             = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_
 
 CTS_TCL    := flow/load.tcl flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl \
               flow/hold_repair.tcl flow/stage_report.tcl
-ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
-              flow/stage_report.tcl
+BALANCE_TCL := flow/load.tcl flow/balance.tcl flow/clock_balance.tcl
+ROUTE_TCL  := flow/load.tcl flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl
 ECO_TCL    := flow/load.tcl flow/eco.tcl flow/extracted.tcl flow/extract.tcl flow/hold_repair.tcl
 SWAP_TCL   := flow/load.tcl flow/swap.tcl flow/extracted.tcl flow/extract.tcl
 FILL_TCL   := flow/load.tcl flow/fill.tcl flow/stage_report.tcl
@@ -134,7 +134,8 @@ vf_top_SCRIPTS    := flow/slice_clocks.tcl
 # $(1) level, $(2) further inputs of the layout
 define backend_stages
 $(call backend_stage,$(1),cts,5_1_cts.odb,$(BUILD_ROOT)/$(1)/5_dplace.odb constraints/$(1).func.sdc $(CTS_TCL) $($(1)_SCRIPTS),$($(1)_CTS_ENV) $($(1)_REPAIR_ENV) $(OPENROAD) flow/cts.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
-$(call backend_stage,$(1),grt,5_2_grt.odb,$(BUILD_ROOT)/$(1)/5_1_cts.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=global $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
+$(call backend_stage,$(1),balance,5_1_balance.odb,$(BUILD_ROOT)/$(1)/5_1_cts.odb constraints/$(1).func.sdc $(BALANCE_TCL) $($(1)_SCRIPTS),$($(1)_REPAIR_ENV) $(OPENROAD) flow/balance.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
+$(call backend_stage,$(1),grt,5_2_grt.odb,$(BUILD_ROOT)/$(1)/5_1_balance.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=global $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),route,5_3_route.odb,$(BUILD_ROOT)/$(1)/5_2_grt.odb constraints/$(1).func.sdc $(ROUTE_TCL) $($(1)_SCRIPTS),ROUTE_STEP=detailed $($(1)_REPAIR_ENV) $(OPENROAD) flow/route.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS))
 $(call backend_stage,$(1),eco,5_4_eco.odb,$(BUILD_ROOT)/$(1)/5_3_route.odb constraints/$(1).func.sdc $(ECO_TCL),$($(1)_REPAIR_ENV) $(OPENROAD) flow/eco.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN)
 $(call backend_stage,$(1),swap,5_5_swap.odb,$(BUILD_ROOT)/$(1)/5_4_eco.odb constraints/$(1).func.sdc $(SWAP_TCL),$(OPENROAD) flow/swap.tcl,$(BACKEND_SETTINGS) $($(1)_SETTINGS) ECO_HOLD_GUARD)

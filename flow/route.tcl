@@ -7,7 +7,7 @@ set build $::env(BUILD)
 set step  $::env(ROUTE_STEP)
 
 if {$step eq "global"} {
-  read_db $build/5_1_cts.odb
+  read_db $build/5_1_balance.odb
 } else {
   read_db $build/5_2_grt.odb
 }
@@ -30,16 +30,6 @@ if {$step eq "global"} {
   pin_access
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/reports/5_2_grt.congestion.rpt
-
-  # The gated trees' long leaves came out of global routing slower than the
-  # tree builder's estimate, so the leaves are balanced again on the routes
-  if {$::env(CLOCK_BALANCE_TOLERANCE) > 0} {
-    source flow/clock_balance.tcl
-    if {$level eq "vf_top"} {
-      source flow/slice_clocks.tcl
-    }
-    balance_clocks grt $::env(CLOCK_BALANCE_TOLERANCE) 4
-  }
 
   # --------------------------------------------------------------------------
   # Repair with routed parasitics

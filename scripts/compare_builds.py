@@ -20,6 +20,7 @@ STAGES = (
     ("stitch", "4_scan.odb"),
     ("dplace", "5_dplace.odb"),
     ("cts", "5_1_cts.odb"),
+    ("balance", "5_1_balance.odb"),
     ("grt", "5_2_grt.odb"),
     ("route", "5_3_route.odb"),
     ("eco", "5_4_eco.odb"),
