@@ -27,7 +27,7 @@ foreach corner {slow fast} process {SS FF} {
   if {$level eq "vf_slice"} {
     read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
   } else {
-    read_liberty -corner $corner build/vf_slice/vf_slice.$corner.lib
+    read_liberty -corner $corner [file dirname $build]/vf_slice/vf_slice.$corner.lib
   }
 }
 
@@ -43,7 +43,7 @@ if {[file extension $stage] eq ".v"} {
   if {$level eq "vf_slice"} {
     read_lef $platform/lef/fakeram_256x64.lef
   } else {
-    read_lef build/vf_slice/vf_slice.lef
+    read_lef [file dirname $build]/vf_slice/vf_slice.lef
   }
   read_verilog $build/$stage
   link_design $level

@@ -17,7 +17,7 @@ foreach flavor {R L SL} {
 if {$level eq "vf_slice"} {
   read_lef $platform/lef/fakeram_256x64.lef
 } else {
-  read_lef build/vf_slice/vf_slice.lef
+  read_lef [file dirname $build]/vf_slice/vf_slice.lef
 }
 
 read_verilog $build/1_synth.v
