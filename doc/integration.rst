@@ -65,9 +65,13 @@ specification, section 8.1.
 
 The SoC provides two clocks. ``clk`` is the LLC's 900 MHz clock.
 ``ring_clk`` runs at 100 MHz and needs no phase or frequency relation to
-``clk``. The block builds its own
-clock trees from its clock pins, and its Liberty model gives the insertion
-delay that the SoC's clock tree must take into account.
+``clk``. The block builds its own clock trees from its clock pins, and its
+Liberty model gives the insertion delay that the SoC's clock tree must take
+into account. Inside, the top drives each slice's clock pin early by the
+slice's own insertion delay, so that the registers of both levels see
+``clk`` at nearly the same time. The targets for skew and insertion delay
+are given in the Tacora-VF specification, section 6.1, and the figures of
+the current build in section 8 below.
 
 The SoC provides two active-low resets, ``rst_n`` for the ``clk`` domain and
 ``ring_rst_n`` for the ring. Each may be asserted at any time, asynchronously,

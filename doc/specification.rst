@@ -1093,19 +1093,17 @@ runs are not built yet.
 14 RTL status
 =============
 
-The RTL is frozen at commit 973422f, the last commit that changed ``rtl/``,
-with ``INFLIGHT_DEPTH`` at 24 and 64 entries in each slice's input queue.
-The full pass of both levels through routing and the sign-off command called
-for no RTL change. From a clean checkout, ``make signoff`` built both levels
-(slice run 7, top run 6), and the sign-off command passed each of them, as
-did flat timing and the scripts of section 12.4. The misses of the earlier
-top runs were in its clock tree, its input hold and its repair, and were
-closed in the flow. From here an RTL change needs a reason from a report, a
-review row or a failing test, and its commit gives that reason. The cell,
-area and floorplan figures in this document come from the frozen RTL and
-the runs that the Tacora-VF run index lists. The slice outline (69.012 um x
-176.040 um) is computed from the scan-inserted netlist as in section 9.1 and
-is kept by the late change, whose start is the routed slice of run 7.
+The slice's RTL is frozen at commit 973422f, with ``INFLIGHT_DEPTH`` at 24
+and 64 entries in each slice's input queue. The top's RTL changed once after
+that, at commit d81722b, where the arbiter stopped bypassing its queue for
+the south slices' decisions (section 4.4), because flat timing showed the
+round robin behind their ``dec_valid`` pins. From here an RTL change needs a
+reason from a report, a review row or a failing test, and its commit gives
+that reason. The cell, area and floorplan figures in this document come from
+the RTL and the runs that the Tacora-VF run index lists. The slice outline
+(69.012 um x 176.040 um) is computed from the scan-inserted netlist as in
+section 9.1 and is kept by the late change, whose start is the routed slice
+that ``make`` builds from the frozen RTL and the current scripts.
 
 The following table gives the points that are still open.
 
@@ -1119,11 +1117,7 @@ The following table gives the points that are still open.
    * - late change
      - The dirty-release change of section 13 is specified and not built.
      - 13
-   * - two COMMAND writes
-     - The Tacora-VF interface, section 9.2, lets two COMMAND writes less
-       than 8 ``ring_clk`` cycles apart arm the injection only once. The
-       design arms it twice for writes 4 or more edges apart, and slice
-       mutant 15 once at 4 and 5 edges, which that sentence allows, so the
-       mutant survives. Whether the sentence permits or requires a single
-       injection is to be settled.
-     - 4.5
+   * - sign-off of the balanced trees
+     - Both levels are being rebuilt with the balanced clock trees and the
+       arbiter change. The run index gives how far each build has come.
+     - 6.1

@@ -1,0 +1,71 @@
+..
+   ===========================================================================
+   repeatability.rst    Builds of the same commit compared stage by stage
+   ===========================================================================
+
+##############################
+Repeatability of the flow
+##############################
+
+A build is repeatable when two builds of one commit from empty build folders
+write the same database, netlist, GDS, views and reports at every stage.
+``scripts/compare_builds.py`` compares two build folders in that way. It
+hashes each stage's output and every report of the stages, and leaves only
+the dates of the GDS header and cell records out. Every build below ran at
+the pinned thread count of eight, from a clean clone with an empty build
+folder, unless the table says otherwise.
+
+1 Why slice run 7 differed from run 6
+=====================================
+
+Slice run 7 (the clean-checkout build of e16f93f) equalled run 6 through
+the clock-tree stage's reports and differed from global route on. A third
+build of the slice, at commit 084157c, gave the following comparison.
+
+.. table:: Slice builds before the change
+
+   =================================  =========================  =====================
+   Builds compared                    Same                       Different
+   =================================  =========================  =====================
+   run 7 (e16f93f) and 084157c        synthesis to placement,    every stage from the
+                                      tree stage's reports       tree stage's database
+   run 6 and 084157c                  every output of both       none (run 6 had no ECO
+                                      builds, GDS included       stage yet)
+   =================================  =========================  =====================
+
+The logs of the three tree stages differ in one line only. The
+``optimize_mirroring`` step after the tree mirrored 10,819 instances in runs
+6 and 084157c and 10,820 in run 7, from the same placement, at eight threads.
+The settings and scripts of the stage were the same in all three, as their
+hash stamps show. The step was taken out of the tree stage (commit 2bf9995).
+The same step at detailed placement mirrored 7,240 instances in every build
+of the slice, at four and at eight threads, and stays. The slew margin flag
+of ``repair_design``, which was first suspected, had no part in it, since the
+global-route stage of 084157c passed ``-slew_margin 0`` and equalled run 6.
+
+2 Builds A and B of commit c9685b1
+==================================
+
+Builds A and B are two clean clones of commit c9685b1, each built with
+``make vf_slice-views`` and then ``make vf_top-views`` into an empty folder
+of its own, at the same time on the same machine. The following table gives
+the comparison of the slice.
+
+.. table:: Slice, builds A and B
+
+   ======================================  =======  =========================
+   Outputs                                 Result   Compared
+   ======================================  =======  =========================
+   synthesis to detailed placement         same     1_synth.v to 5_dplace.odb
+   tree, balance, global route, route      same     5_1_cts.odb to 5_3_route.odb
+   ECO, swap, fill, final netlist, GDS     same     5_4_eco.odb to 6_final.gds
+   LEF and Liberty at SS, TT and FF        same     views of the top
+   stage reports                           same     23 files
+   ======================================  =======  =========================
+
+``scripts/compare_builds.py`` printed ``PASS  all 43 outputs are the same``.
+It was seen to fail on the builds of section 1, where it printed ``FAIL 26
+of 41 outputs differ or are missing``.
+
+The top's comparison follows in the sign-off record once both top builds
+have ended.
