@@ -7,6 +7,9 @@
 Tacora-VF design review
 ############################
 
+1 Plan reviews
+==============
+
 The plan of Tacora-VF, now the Tacora-VF specification, was reviewed before any
 design work by reviewers who had no part in it and who were given only the
 requirements and the plan. They worked concrete cases through it and
@@ -56,8 +59,8 @@ review.
      - serious
      - Pending entries capped (at ``INFLIGHT_DEPTH`` minus 6 since P4), an
        overflow count beyond the cap that turns every LOOKUP_VICTIM of the
-       slice into DROP, and opcode 7 clearing the oldest matching entry
-       without a free entry (section 13).
+       slice into DROP, and opcode 7 clearing a matching entry (the oldest
+       until N3) without a free entry (section 13).
      - ECO bench run with more dirty releases outstanding than the cap,
        then opcode 7 for each, with traffic to the same slice
    * - R4
@@ -202,3 +205,182 @@ review.
        hazards gives 2.47 at 8 entries, 2.61 at 48 and 2.62 at 64
        (section 3.1).
      - ``+test=workload``
+
+2 Late change
+=============
+
+The late change, as section 13 of the Tacora-VF specification and section 11
+of the Tacora-VF interface give it, was reviewed by one reviewer who had no
+part in it and read only the requirements, the specification and the
+interface. The cases E1 to E6 of the
+first review of the late change had been taken into both documents before
+this review. The reviewer checked each of them again against the revised
+documents and reported new faults, each with a failing case, as rows N1 to
+N9. Rows E1 to E6 give, for each first case, what was checked or what still
+failed, with the severity of the first case. The reviewer also found the
+throughput at the cap sound, and specification section 13.2 now derives it
+from the peak of 3 to 4 busy entries rather than from the mean entry life.
+Both documents have been corrected for every row. The ECO runs and models in
+the last column are those of specification section 13.5 and are not built
+yet.
+
+The following table gives the rows, the first review's cases first.
+
+.. list-table:: Late change review
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Held. A RELEASE_DIRTY, an opcode 7 and a LOOKUP_VICTIM of one line
+       set, clear and test pending state in DC, so the outcome follows
+       acceptance order at every spacing, also for a lookup accepted in the
+       same cycle as a release on another channel. The first case had the
+       release set its bit in IS and the lookup test it in DC.
+     - serious
+     - None further. Set, clear and test in DC (specification, section
+       13.3).
+     - ECO run same-line spacing, with spacing 0 on channels 0 and 1 and on
+       channels 2 and 3 in both orders, slice pipeline model
+   * - E2
+     - Held. The update flag is cleared at the end of WR, so an update of
+       the same sector issued one cycle after a RELEASE_DIRTY waits for its
+       write, and a written pending entry no longer stalls its set. The
+       first case either lost that write or stalled the set for good.
+     - serious
+     - None further (specification, section 13.3).
+     - ECO run kept entries, with an update of the set 100 cycles later
+       while the release is pending, slice pipeline model
+   * - E3
+     - Held for releases that hit. The rule freed an entry only in a cycle
+       in which it was written or already written, and a RELEASE_DIRTY
+       that misses or finds a parity error never writes, so its entry was
+       never freed after its opcode 7 had cleared it. Each such release
+       lost an entry for good.
+     - serious
+     - An update entry is freed at the end of its WR cycle, or of any later
+       cycle, in which its pending bit is clear or is being cleared
+       (specification, section 13.3).
+     - ECO run entry freeing, for hits, misses and parity errors with
+       opcode 7 at 1 to 5 cycles, slice pipeline model
+   * - E4
+     - Failed. The count check covered only transferred opcode 7s, so one
+       still inside the LLC or presented at ``req*_ready`` 0 arrived after
+       the release and cleared a newer RELEASE_DIRTY of its line. No read
+       order was given, and with the transfer count read first the counts
+       can agree while an opcode 7 waits behind a stalled slice. An overflow
+       release between the empty queue and the release lost its count to
+       the release, and once the genuine opcode 7 of an earlier kept release
+       of its line arrived, the victim was reinserted while the writeback
+       was queued.
+     - serious
+     - The LLC owes no opcode 7 until it is transferred, and RESERVED_OPS is
+       read before the transfer count. COMMAND bit 1 arms the slice, any
+       RELEASE_DIRTY reaching IS after the arm disarms it, and COMMAND bit 2
+       acts only on an armed slice. A release clears the hold, the overflow
+       count and every pending bit, STATUS bit 1 shows the hold, and a
+       reset of either domain disarms (interface, section 11.2,
+       specification, section 13.4).
+     - ECO runs reset hold and release procedure, line order model with
+       the procedure and a RELEASE_DIRTY between the empty queue and the
+       release
+   * - E5
+     - Held. A pending line, an overflow count above 0 and the hold force
+       DROP with ENABLE 0, with ``tracked`` and ``parity`` 0, because the
+       force follows the enable gate.
+     - serious
+     - None further (interface, section 11.1).
+     - ECO run enable, with ENABLE toggled while a line is pending
+   * - E6
+     - Held on one condition. The record, line[39:31] included, must be
+       written at every allocation, updates included, or a reused entry
+       compares with the line of its previous operation. No run checked
+       lines that differ only in the compared bits.
+     - minor
+     - Condition stated (specification, section 13.3) and a run added.
+     - ECO run line aliasing, ECO placement and sign-off figures (cells
+       added, utilization, setup in RD)
+   * - N1
+     - The cap count counted a RELEASE_DIRTY until its pending bit was
+       cleared, but an overflow release never sets one. After 40 overflow
+       releases and an opcode 7 for each, the count stays at the cap, every
+       later RELEASE_DIRTY overflows, and every LOOKUP_VICTIM of the slice
+       returns DROP while any dirty writeback is queued.
+     - serious
+     - Only kept releases are counted, and the count stays within 0 to 18
+       (specification, section 13.2).
+     - ECO run cap, with a new release kept and a LOOKUP_VICTIM of another
+       untracked line returning REINSERT after the opcode 7s
+   * - N2
+     - Opcode 7 of line X is accepted on channel 3 a cycle before its own
+       RELEASE_DIRTY on channel 0. It finds X not pending, and X then stays
+       pending for good and holds an entry.
+     - serious
+     - The LLC sends an opcode 7 only after its RELEASE_DIRTY has been
+       transferred (interface, section 11.1). The outcome of the other order
+       is given (section 11.3), and a release recovers the line and its
+       entry.
+     - ECO run sender order
+   * - N3
+     - Opcode 7 cleared the oldest matching pending entry, which is not
+       visible at the ports and needs the age of every entry.
+     - minor
+     - Opcode 7 clears one matching pending entry, the lowest-numbered
+       (specification, section 13.3).
+     - ECO run same-line spacing (two releases, one opcode 7), slice
+       pipeline model
+   * - N4
+     - The same wording as in row E3 leaves a release that misses or finds
+       a parity error unfreed.
+     - minor
+     - As row E3.
+     - ECO runs entry freeing and missed releases
+   * - N5
+     - The hold and the overflow count could not be read, so software could
+       not see whether a release had acted, and the release rule was given
+       for the hold only.
+     - minor
+     - STATUS bit 1 shows the hold and bit 2 an overflow count above 0, and
+       every release follows the procedure (interface, sections 9.2 and
+       11.2).
+     - ECO runs reset hold and cap, which read both bits
+   * - N6
+     - The time around a release in which a LOOKUP_VICTIM may be forced or
+       not had no bound, nor had an overflow count change in DC in the
+       release's own cycle.
+     - minor
+     - A release acts at one point in acceptance order, within 8
+       ``ring_clk`` cycles after its packet (interface, section 11.2). An
+       opcode 7 in DC in that cycle has no effect, and no RELEASE_DIRTY can
+       be there (specification, section 13.4).
+     - ECO runs release window and release procedure
+   * - N7
+     - Whether COMMAND bits act together, and whether a later COMMAND write
+       such as a parity injection cancels a release still crossing, was not
+       given.
+     - minor
+     - Each COMMAND bit acts on its own, and a later write never cancels an
+       earlier command (interface, section 9.2).
+     - ECO run commands
+   * - N8
+     - Specification section 3.3 still said that an update holds its entry
+       until its write is done, against the kept entries, and section 13.1
+       repeated the rules of interface section 11.1.
+     - minor
+     - Section 13.3 lists that sentence among the rules it replaces, and
+       section 13.1 refers to the interface and gives only the added state.
+     - none, wording only
+   * - N9
+     - The 216 added flip-flops were given as 79 um2, but 216 x 0.36 is
+       78 um2, and about 80 further flip-flops (match bits, pending bits,
+       cap and overflow counts, hold) were not counted.
+     - minor
+     - Figures corrected, all added state counted, about 300 um2 in all as
+       an estimate (specification, section 13.5). The update flags reuse
+       the entries' update bits.
+     - ECO placement and sign-off figures, cell and flip-flop count of the
+       ECO'd slice

@@ -113,9 +113,16 @@ again. Software that needs to know when a ``clk``
 reset has finished can read STATUS bit 0 of each slice.
 
 After the late change, every LOOKUP_VICTIM returns DROP after a ``clk`` reset
-until software releases the hold with a write to COMMAND bit 1 of each slice
-(Tacora-VF specification, section 13). The release must be written only once
-the controller's queue of dirty writebacks is empty.
+until software releases each slice. The LLC sends one opcode 7 of the line
+for each RELEASE_DIRTY once the writeback has left the controller's queue,
+never before that RELEASE_DIRTY, and counts its opcode 7 transfers. Software
+arms the slice with COMMAND bit 1, waits until the writeback queue is empty
+and the LLC holds no owed opcode 7 (including one presented while
+``req*_ready`` is 0), reads the four slices' RESERVED_OPS and only then the
+LLC's transfer count, and writes COMMAND bit 2 when the two agree. A
+RELEASE_DIRTY to the slice after the arm makes the release fail, which
+STATUS bits 1 and 2 show, and software then starts again. The exact
+procedure is given in the Tacora-VF interface, section 11.2.
 
 5 Scan
 ======

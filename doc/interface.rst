@@ -287,7 +287,7 @@ on the line (present bit p, copy bit c of the line in its sector).
    * - 7
      - reserved
      - none
-     - accepted and counted, no effect
+     - accepted and counted, no effect on the directory
      - none
 
 5.1 Directory word
@@ -345,7 +345,9 @@ When the ENABLE bit of the slice's CONTROL register is 0, every lookup of
 that slice returns the default action (FILL or REINSERT) with ``tracked`` and
 ``parity`` both 0. The directory is still read, and the counters still
 count, so a lookup that finds a way failing parity increments PARITY_ERRORS
-although its decision's ``parity`` flag is 0.
+although its decision's ``parity`` flag is 0. After the late change, a
+LOOKUP_VICTIM that section 11.1 forces to DROP returns DROP whatever ENABLE
+is.
 
 5.3 Updates
 -----------
@@ -397,7 +399,8 @@ way then fails parity on every later read until an allocation replaces it.
 Opcode 7 is accepted like any other request, keeps its place in the order of
 its line, reaches its slice and increments that slice's RESERVED_OPS counter.
 It reads nothing, writes nothing, returns no decision and holds no in-flight
-entry.
+entry. After the late change it also clears a pending line or decrements the
+overflow count (section 11.1).
 
 6 Ordering
 ==========
@@ -437,6 +440,8 @@ resource.
      - order and channel free
    * - allocation into a full set
      - pseudo-LRU way, replaced lines become untracked
+
+The cases that the late change adds are given in section 11.3.
 
 7 Throughput and latency
 ========================
@@ -488,7 +493,8 @@ the first edge at which ``req*_ready`` is 1. The ring keeps working
 throughout. The ``clk``-domain copy of every slice setting returns to its
 default and is then reloaded from the ring-domain copy, so the setting that
 software last wrote is back in force within 8 ``ring_clk`` cycles of the
-reset's release. A pending parity injection is cancelled.
+reset's release. A pending parity injection is cancelled. After the late
+change the reset also sets the hold of section 11.2.
 
 8.2 Ring reset ``ring_rst_n``
 -----------------------------
@@ -591,12 +597,16 @@ after the packet's last byte passes the node.
      - COMMAND
      - write
      - none
-     - [0] 1 arms one parity injection (section 5.5), reads 0
+     - [0] 1 arms one parity injection (section 5.5), after the late
+       change [1] 1 arms the release and [2] 1 releases (section 11.2),
+       reads 0
    * - 0x03
      - STATUS
      - read
-     - 0x00
-     - [0] initialization finished in the ``clk`` domain, [7:1] 0
+     - 0x00, 0x02 after the late change
+     - [0] initialization finished in the ``clk`` domain, after the late
+       change [1] hold set and [2] overflow count above 0 (section 11),
+       other bits 0
    * - 0x04, 0x05
      - LOOKUPS
      - read
@@ -618,12 +628,18 @@ after the packet's last byte passes the node.
      - 0
      - reserved opcodes received
 
+STATUS shows the ``clk``-domain state through two-stage synchronizers, no
+more than 4 ``ring_clk`` cycles old when the read byte passes the node.
+
 COMMAND is a one-shot event. It acts once, only when a ring write to it is
 decoded, and it is never repeated by the copy of settings that follows a
-reset of either domain. A write of 1 to bit 0 arms the injection within 8
-``ring_clk`` cycles after the packet's last byte passes the node. The
-injection stays armed until the slice writes a directory word, and arming it
-again before then adds no second injection.
+reset of either domain. Each bit acts on its own, so one write can carry
+several commands, and a later COMMAND write never cancels a command of an
+earlier one. When one write sets bits 1 and 2, the release is decided on the
+earlier arm and the write then arms the slice again. A write of 1 to bit 0
+arms the injection within 8 ``ring_clk`` cycles after the packet's last byte
+passes the node. The injection stays armed until the slice writes a
+directory word, and arming it again before then adds no second injection.
 
 Two packets to one node are at least 4 ``ring_clk`` cycles apart (section
 9.1). Two COMMAND writes to one slice arm the injection twice at any spacing,
@@ -760,3 +776,177 @@ its 6-entry queue in the top's arbiter, starting at 6 after a ``clk`` reset,
 and sends a decision only while the count is above 0. The top sends one
 ``dec_credit`` pulse for each of the slice's decisions that leaves the
 arbiter, including one that passed the empty queue without being stored.
+
+11 Late change
+==============
+
+The late change lets a dirty writeback still queued at the controller block
+the reinsertion of its line. It is specified here for an ECO and is not part
+of the frozen design. Sections 1 to 10 hold for it except where this section
+says otherwise.
+
+11.1 Pending lines
+------------------
+
+A RELEASE_DIRTY makes its line pending in its slice, whether it hits, misses
+or finds a parity error, and it changes the directory as section 5 gives.
+Opcode 7 clears one RELEASE_DIRTY of its line that is still pending. When
+its line has none, it decrements the slice's overflow count if that is above
+0 and below 255. It still reads and writes nothing, holds no in-flight
+entry, returns no decision and increments RESERVED_OPS. A line stays pending
+while at least one of its releases is pending.
+
+The LLC sends exactly one opcode 7 of the same line for every RELEASE_DIRTY
+that it transfers, once the writeback has left the controller's queue, and
+never before that RELEASE_DIRTY has been transferred. This holds also when a
+``clk`` reset of the filter comes between them. An opcode 7 is owed from the
+transfer of its RELEASE_DIRTY until its own transfer, so one that the LLC
+presents while ``req*_ready`` is 0 is still owed. The LLC counts its opcode
+7 transfers since the last ``clk`` reset, modulo 65,536, for the release
+procedure of section 11.2.
+
+A slice keeps at most 18 releases pending. For each RELEASE_DIRTY, let n be
+the number of the slice's earlier pending releases that no earlier opcode 7
+or release has cleared. The release is pending when n is 15 or less and is
+an overflow release when n is 18 or more. When n is 16 or 17 either is
+allowed. An overflow release does not make its line pending and increments
+the overflow count instead. The count is 8 bits wide. At 255 it no longer
+changes until a release (section 11.2) or a ``clk`` reset clears it.
+
+A LOOKUP_VICTIM is forced to DROP when its line is pending, when the
+overflow count of its slice is above 0 or when the hold of its slice is set,
+each as the requests accepted before it have left them. The force acts after
+the ENABLE rule of section 5.2 and replaces only the action. The following
+table gives the decision of a LOOKUP_VICTIM.
+
+.. list-table:: Victim lookup after the late change
+   :header-rows: 1
+   :widths: 30 10 20 20 20
+
+   * - Case
+     - ENABLE
+     - action
+     - ``tracked``
+     - ``parity``
+   * - forced
+     - 1
+     - DROP
+     - as section 5.2
+     - as section 5.2
+   * - forced
+     - 0
+     - DROP
+     - 0
+     - 0
+   * - not forced
+     - 1
+     - as section 5
+     - as section 5.2
+     - as section 5.2
+   * - not forced
+     - 0
+     - REINSERT
+     - 0
+     - 0
+
+Pending lines, the overflow count and the hold do not depend on ENABLE. The
+throughput and latency of section 7 hold with 18 releases pending in every
+slice.
+
+11.2 Hold and release
+---------------------
+
+Every ``clk`` reset clears the pending lines and the overflow count of every
+slice and sets its hold. While a slice's hold is set, every LOOKUP_VICTIM of
+the slice is forced to DROP. A release clears the hold, the overflow count
+and every pending line of its slice. It also recovers a slice whose overflow
+count has stopped at 255, or whose line was left pending by an opcode 7 that
+came ahead of its RELEASE_DIRTY (section 11.3). Software writes every
+release, whether or not the hold is set, by the following procedure.
+
+1. Write 1 to bit 1 of the slice's COMMAND register, which arms the slice.
+2. From 8 ``ring_clk`` cycles after that packet's last byte has passed the
+   node, wait until the controller's writeback queue is empty and the LLC
+   owes no opcode 7, whether still inside the LLC or presented while
+   ``req*_ready`` is 0.
+3. Then read the RESERVED_OPS counters of the four slices, and after them
+   the LLC's count of opcode 7 transfers. Go on only when that count equals
+   the sum of the four counters modulo 65,536, and otherwise repeat this
+   step.
+4. Write 1 to bit 2 of the slice's COMMAND register, which releases it.
+5. From 12 ``ring_clk`` cycles after that packet's last byte has passed the
+   node, read STATUS. When bit 1 or bit 2 is still 1, software starts
+   again at step 1.
+
+RESERVED_OPS must be read before the transfer count, because in the opposite
+order the two can agree while an opcode 7 is still on its way to a slice.
+An opcode 7 that reached a slice after the release would clear the pending
+line of a later RELEASE_DIRTY, or decrement an overflow count that belongs
+to a later writeback, and that line's victim would be reinserted while its
+writeback is still queued.
+
+The arm takes effect within 8 ``ring_clk`` cycles after its packet's last
+byte passes the node. The slice then stays armed until a release, a
+RELEASE_DIRTY of the slice or a reset of either domain. Every RELEASE_DIRTY
+of the slice accepted after the arm has taken effect disarms it, and one
+accepted earlier may disarm it or not. The release takes effect within 8
+``ring_clk`` cycles after its packet's last byte passes the node. It acts
+only when the slice is armed at that time, and it disarms the slice whether
+or not it acts. A release that does not act changes nothing else. A release
+written less than 8 ``ring_clk`` cycles after the arm may find the slice not
+yet armed.
+
+A release that acts does so at one point in the slice's acceptance order.
+A LOOKUP_VICTIM of the slice accepted more than 8 ``ring_clk`` cycles after
+the release's packet has passed the node is not forced by what the release
+cleared, and one whose decision left the south pins before that packet
+reached the node was forced as before. Between the two either is allowed,
+but once one LOOKUP_VICTIM of the slice is not forced by what the release
+cleared, no later-accepted one is.
+
+The arm and the release are one-shot commands like bit 0 (section 9.2).
+Neither is repeated by the copy of settings after a reset, and a reset of
+either domain cancels one that has not yet taken effect and disarms the
+slice. A ``ring_rst_n`` reset alone neither sets nor ends the hold and
+leaves pending lines and the overflow count alone. STATUS bits 1 and 2 show
+the hold and an overflow count above 0 (section 9.2).
+
+11.3 Requests that meet
+-----------------------
+
+The ordering rules of section 6 apply to pending lines, the overflow count
+and the hold as to the directory. The following table gives the cases that
+the late change adds, for requests of one slice on any channels and at any
+spacing.
+
+.. list-table:: Requests that meet after the late change
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - RELEASE_DIRTY of line X, then LOOKUP_VICTIM of X
+     - DROP
+   * - LOOKUP_VICTIM of X, then RELEASE_DIRTY of X
+     - the lookup is not forced by the release
+   * - RELEASE_DIRTY of X, opcode 7 of X, then LOOKUP_VICTIM of X
+     - the lookup is not forced by the release
+   * - RELEASE_DIRTY of X, LOOKUP_VICTIM of X, then opcode 7 of X
+     - DROP
+   * - two RELEASE_DIRTY of X, one opcode 7 of X, then LOOKUP_VICTIM of X
+     - DROP
+   * - opcode 7 of X with no pending release of X
+     - overflow count decremented when it is from 1 to 254, otherwise no
+       effect beyond RESERVED_OPS
+   * - opcode 7 of X, then RELEASE_DIRTY of X, against the LLC's rule of
+       section 11.1
+     - the opcode 7 acts as one with no pending release of X, and X stays
+       pending until another opcode 7 of X, a release or a ``clk`` reset
+   * - RELEASE_DIRTY of X, then another update or lookup of its set
+     - the later request sees the release's write, as section 6 gives
+   * - RELEASE_DIRTY with 16 or 17 earlier releases still pending
+     - pending or overflow release, either allowed (section 11.1)
+   * - opcode 7 owed for a writeback queued before a ``clk`` reset
+     - acts like any opcode 7 on the releases pending at its acceptance,
+       and the procedure of section 11.2 keeps it ahead of any release that
+       acts

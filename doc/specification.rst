@@ -309,9 +309,10 @@ snapshot handshake in the other direction.
 
 The ring carries two kinds of slice register. A setting (CONTROL) is state
 that has a copy in each domain. A one-shot command (the parity injection of
-COMMAND, and after the late change the release of the hold of section 13) is
-an event. It is raised only when a ring write to it is decoded, and it crosses
-to ``clk`` as a separate transfer that is not part of any settings copy.
+COMMAND, and after the late change the arm and the release of section 13.4)
+is an event. It is raised only when a ring write to it is decoded, and it
+crosses to ``clk`` as a separate transfer that is not part of any settings
+copy.
 
 5 Latency
 =========
@@ -1032,48 +1033,217 @@ orientation, chains and routing layers.
 
 A dirty writeback still queued at the controller must block the reinsertion
 of its line. The change is specified here for the ECO and is not part of the
-frozen design. It adds the following behaviour to each slice.
+frozen design. Its behaviour at the ports and registers, the LLC's rule for
+sending opcode 7 and the procedure by which software releases a slice are
+given in the Tacora-VF interface, section 11. This section gives how a slice
+carries them out. Dropping a clean victim is always safe, so every uncertain
+case returns DROP.
 
-* Each in-flight entry gains a pending bit. Every RELEASE_DIRTY sets it when
-  its entry is allocated, whether it hits, misses or finds a parity error,
-  and the entry is kept after its write.
-* LOOKUP_VICTIM of a line that has a pending entry returns DROP.
-* Opcode 7 clears the pending bit of the oldest entry pending for its line,
-  which frees that entry once its write is done. Opcode 7 needs no free
-  entry.
-* At most ``INFLIGHT_DEPTH`` minus 6 entries (18 of 24) are pending. A
-  RELEASE_DIRTY beyond this cap keeps no entry and increments the slice's
-  overflow count. While the count is above 0, every LOOKUP_VICTIM of that
-  slice returns DROP. An opcode 7 that finds no pending entry for its line
-  decrements the count when it is above 0.
-* After a ``clk`` reset the filter no longer knows which writebacks are
-  queued. Every LOOKUP_VICTIM then returns DROP until the hold is released
-  by a ring write of 1 to COMMAND bit 1, which software issues once the
-  controller's writeback queue is empty. The release is a one-shot command
-  (section 4.5). A reset of either domain cancels a release that has not
-  taken effect, and a ``ring_rst_n`` reset alone does not set the hold.
+The following table gives the state that the change adds to each slice.
 
-Dropping a clean victim is always safe, so every uncertain case returns DROP.
-Pending entries have already written, so they do not stall a later
-operation on their set. The pending compare on the full line address is
-needed only in DC, so it is spread over IS and RD and does not lengthen IS.
+.. list-table:: Late change state
+   :header-rows: 1
+   :widths: 22 12 36 30
 
-13.2 Cap
---------
+   * - State
+     - Flip-flops
+     - Set or changed by
+     - Cleared by
+   * - pending bit of each entry
+     - 24
+     - a kept RELEASE_DIRTY in DC
+     - opcode 7 in DC, a release, a ``clk`` reset
+   * - line[39:31] of each record
+     - 216
+     - every allocation, updates included
+     - none
+   * - line match of each entry
+     - 24
+     - the line compare in RD, registered for DC
+     - none
+   * - cap count, 0 to 18
+     - 5
+     - a kept RELEASE_DIRTY in IS (+1), the clear of a pending bit (-1)
+     - a release, a ``clk`` reset
+   * - overflow count, 0 to 255
+     - 8
+     - an overflow release in DC (+1), opcode 7 in DC (-1)
+     - a release, a ``clk`` reset
+   * - hold
+     - 1
+     - a ``clk`` reset
+     - a release
+   * - arm
+     - 1
+     - COMMAND bit 1
+     - a release, a RELEASE_DIRTY in IS, a reset of either domain
 
-The cap keeps entries free for two reasons. Pending entries must never fill
-the table, because the opcode 7 that would free one can be queued behind an
-operation waiting for an entry. They must also leave enough entries for the
-required rate. An entry lives 3.5 cycles on average. With a cap of
-``INFLIGHT_DEPTH`` minus 2, only two entries would stay free, and a slice
-could issue at most 2 / 3.5 = 0.57 operations per cycle, or 2.29 over four
-slices, below the required 2.6. A slice needs 2.6 / 4 = 0.65 operations per
-cycle, which at 3.5 cycles takes 0.65 x 3.5 = 2.3 entries. With the cap at
-18 of 24, six entries remain, which gives 6 / 3.5 = 1.71 operations per cycle
-per slice. The overflow count covers every RELEASE_DIRTY beyond the
-cap.
+13.2 Cap and overflow count
+---------------------------
 
-13.3 ECO
+At most ``INFLIGHT_DEPTH`` minus 6 entries (18 of 24) are pending. Pending
+entries must never fill the table, because the opcode 7 that would free one
+can be queued behind an operation waiting for an entry. They must also leave
+enough entries for the required rate. IS issues at most one operation per
+cycle, and an entry that is not pending lives 3 cycles for a lookup (IS to
+DC) and 4 for an update (IS to WR). While decisions flow, a slice therefore
+never has more than 4 entries busy besides its pending ones, and the even mix
+reaches 3 to 4 at its peaks. The six entries that the cap leaves cover that,
+so pending entries at the cap never hold up issue. A cap of
+``INFLIGHT_DEPTH`` minus 2 would leave two, and at the mean entry life of 3.5
+cycles a slice could then issue at most 2 / 3.5 = 0.57 operations per cycle,
+or 2.29 over four slices, below the required 2.6.
+
+The cap count holds the kept releases only. A RELEASE_DIRTY in IS compares
+the count at the start of the cycle with 18. Below 18 the release is kept,
+and it is counted from that cycle until the end of the cycle in which its
+pending bit is cleared. Otherwise it is an overflow release, which is never
+counted. It holds its entry like any other update, frees it at the end of its
+WR cycle and increments the overflow count in its DC cycle. The cap count
+therefore stays within 0 to 18. An opcode 7 issued in one of the two cycles
+before a release clears in DC at the end of the release's IS cycle or later,
+so the count can exceed the number of uncleared releases in acceptance order
+by up to 2. This is why the Tacora-VF interface, section 11.1, leaves the
+outcome free at 16 and 17.
+
+The overflow count stops at 255, and opcode 7 then leaves it there, because
+later overflow releases are no longer counted and the count must not reach
+0 while their writebacks are queued. The slice then drops every victim until
+a release clears the count.
+
+13.3 Pipeline and in-flight table
+---------------------------------
+
+Pending state is set, cleared and tested in one stage, DC, so that the
+outcome on a line follows acceptance order at any spacing of its requests.
+IS issues at most one operation in each cycle, opcode 7 included, so DC
+takes the operations of a slice one per cycle in acceptance order. A
+release's pending bit is first seen by the operation that enters DC after
+it, and an opcode 7's clear likewise. The following table gives what each
+operation of the change does in each stage.
+
+.. list-table:: Late change by stage
+   :header-rows: 1
+   :widths: 16 24 18 24 18
+
+   * - Operation
+     - IS
+     - RD
+     - DC
+     - WR
+   * - RELEASE_DIRTY
+     - takes an entry with its update flag set, kept or overflow by the cap
+       count, clears the arm
+     - SRAM read, line compare
+     - new word, and the pending bit set (kept) or the overflow count
+       incremented (overflow)
+     - write if it hits, update flag cleared
+   * - opcode 7
+     - leaves the queue head without an entry, counted in RESERVED_OPS
+     - line compare
+     - pending bit of the lowest-numbered matching pending entry cleared,
+       or else the overflow count decremented
+     - none
+   * - LOOKUP_VICTIM
+     - as section 3.2
+     - SRAM read, way compare, line compare
+     - action forced to DROP when a matching entry is pending, the
+       overflow count is above 0 or the hold is set
+     - none
+
+The force is applied after the enable gate of the lookup result and replaces
+only the action. Opcode 7 clears one matching pending entry, the one with the
+lowest number. Which entry of a line it clears is not visible at the ports,
+and the choice needs no record of age.
+
+Opcode 7 waits in IS only behind older operations. It takes no entry, reads
+no SRAM and is held up by no set hazard, full table or busy port. The
+following rules replace the first sentence of section 3.3 (an update holds
+its entry until its write is done) and rules D5 and D6 of that section. The
+other rules of section 3.3 still hold.
+
+* The set match in IS compares against every entry whose update flag is
+  set. The flag is the entry's existing update bit, set at allocation and
+  now cleared at the end of the update's WR cycle, whether or not the update
+  writes. A pending entry that has written therefore never stalls its set,
+  and one that has not yet written stalls it like any update.
+* An update entry is freed at the end of its WR cycle, or of any later
+  cycle, in which its pending bit is clear or is being cleared. This holds
+  whether or not the update writes, so a RELEASE_DIRTY that misses or finds
+  a parity error is freed like one that hits, and an update that is not
+  pending is freed at the end of its WR cycle as before. A release in IS in
+  cycle t is in DC in cycle t + 2 and in WR in cycle t + 3, so an opcode 7
+  issued in cycle t + 1 clears and frees its entry at the end of cycle t + 3.
+
+Pending entries are busy for the full-table decision of D7 like any other.
+
+The records hold line[30:0] for the decision, and the change adds
+line[39:31] to every entry, so that the pending compare covers the full
+line address. The compare starts from flip-flops in RD, the operation's line
+in the RD register against the records, and its 24 match bits are registered
+for DC, where they are combined with the pending bits. The record of an entry
+is written at every allocation, updates included, so a reused entry never
+compares with the line of its previous operation. A record written in the
+compare's own cycle belongs to a later operation, whose pending bit is set
+only after the compared operation's DC, so the compare needs no bypass. IS
+and its set match are unchanged, no stage is added and the uncontended
+latency of section 5 is unchanged.
+
+13.4 Hold and release
+---------------------
+
+After a ``clk`` reset alone the tables are empty while writebacks may still
+be queued at the controller, so every ``clk`` reset sets the hold in every
+slice. Software ends it with a release, which clears the hold, the overflow
+count and every pending bit of the slice, and the cap count with them. The
+release acts only when the slice is armed, and any RELEASE_DIRTY that
+reaches IS after the arm clears the arm. The procedure that software follows
+and the times seen at the ring are given in the Tacora-VF interface,
+section 11.2.
+
+The arm (COMMAND bit 1) and the release (COMMAND bit 2) are one-shot
+commands (section 4.5). Each COMMAND bit has its own pending flag on the
+ring side of the command crossing, so that commands of successive writes
+are merged and none is lost, and a reset of either domain cancels a command
+that has not yet crossed. In ``clk`` the arm sets the slice's arm bit. The
+bit is cleared by a RELEASE_DIRTY in IS, by every release, by a ``clk``
+reset and by a ring reset, which reaches ``clk`` through the command
+crossing as it does for the armed parity injection. A release acts in the cycle in which it crosses when the arm bit is set and
+no RELEASE_DIRTY is in IS in that cycle. Otherwise it only clears the arm
+bit. When one crossing carries both commands, the release is decided first,
+on the earlier arm. STATUS bit 1 is the hold and bit 2 is set while the
+overflow count is above 0, each through a two-stage synchronizer into
+``ring_clk``.
+
+A release that acts clears its state at the end of its cycle. An opcode 7
+in DC in that cycle then has no effect, and the entries whose pending bits
+the release clears are freed by the rule of section 13.3. No RELEASE_DIRTY
+can be in RD or DC in that cycle, because it would have cleared the arm bit
+in IS and the arm crosses several cycles before any later release. A
+LOOKUP_VICTIM in DC in that cycle is tested against the state before the
+release and every later one against the cleared state, so the release acts
+at one point in the slice's acceptance order.
+
+The procedure must keep two kinds of request away from what a release
+clears. A RELEASE_DIRTY whose writeback may still be queued must not be
+cleared, and an opcode 7 of an earlier writeback must not reach DC after the
+release, where it would clear the pending bit of a newer RELEASE_DIRTY of its
+line or decrement an overflow count that belongs to a later writeback. The
+LLC sends every opcode 7 after the RELEASE_DIRTY that it belongs to. When
+software, after the arm, finds the writeback queue empty and no opcode 7
+owed, every RELEASE_DIRTY transferred until then has had its opcode 7
+transferred. Any later RELEASE_DIRTY either reaches IS after the release,
+which leaves its pending bit to be set afterwards, or reaches it before and
+clears the arm, so the release does not act. RESERVED_OPS counts an opcode 7
+in IS, two cycles before it clears in DC, and never exceeds the number of
+opcode 7 transfers. A sum of counters read first that equals a transfer count
+read afterwards therefore shows that every opcode 7 transferred before that
+count was read has passed IS, while the opposite order can match with an
+opcode 7 still waiting in a virtual output queue or in a stalled slice's
+input queue. The release crosses only after its own packet, later than any
+counter snapshot, so those opcode 7s have taken effect before it acts.
+
+13.5 ECO
 --------
 
 The change is made as an ECO on the frozen slice database, with the outline,
@@ -1084,11 +1254,85 @@ copy. The ECO has its own sign-off configuration with the same limits, a
 ``[frozen]`` table and its own targets, and the ECO'd design must sign off at
 both levels and in flat timing. Opcode 7 already passes the router in
 arrival order and reaches the slice decoder, and the floorplan leaves room
-beside the in-flight table, so the top's RTL is not changed. The ECO bench adds
-runs for the cap with more dirty releases outstanding than it allows, for
-releases that miss or find a parity error, for a ``clk`` reset with releases
-outstanding and for the workload with pending entries held at the cap. These
-runs are not built yet.
+beside the in-flight table, so the top's RTL is not changed.
+
+The 216 flip-flops of line[39:31], as SDFHx1 cells of 0.36 um2, take
+216 x 0.36 = 78 um2. The rest of the state of section 13.1 (63 flip-flops)
+and the crossings of the two new COMMAND bits and STATUS bits (about 15) add
+about 80 flip-flops, or about 29 um2. With the line compare of 24 entries
+over 40 bits and its control, the change needs about 300 um2 (estimate). The
+routed slice of run 7 leaves about 4,900 um2 of its core free of cells and
+macros (12,111.6 - 2,809.0 - 4,371.3 um2). The compare runs in RD in parallel
+with the SRAM read path, whose budget section 11 gives, and setup in RD is
+checked by ``signoff`` on the ECO'd slice.
+
+Before the RTL patch, the slice pipeline model gains kept entries, the
+update flag, opcode 7 through RD and DC, the freeing rule for releases that
+hit and that miss, and the release's clear. The line order model gains a
+``clk`` reset with opcode 7s delayed in the request path, and the release
+procedure with its arm and a RELEASE_DIRTY between the empty writeback queue
+and the release. The ECO bench adds the runs in the following table. These
+runs and models are not built yet.
+
+.. list-table:: ECO bench runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - same-line spacing
+     - RELEASE_DIRTY, opcode 7 and LOOKUP_VICTIM of one line at spacings
+       of 0 to 4 cycles across channels, spacing 0 on channels 0 and 1 and
+       on channels 2 and 3 in both orders, against the model in acceptance
+       order
+   * - kept entries
+     - a dirty release followed at one and two cycles by updates and
+       lookups of the same sector and set, and an update of that set 100
+       cycles later with the release still pending, which must not stall
+   * - entry freeing
+     - releases that hit, miss and find a parity error, each followed by
+       opcode 7 at spacings of 1 to 5 cycles, up to and past the release's
+       WR cycle, with the free entries counted from the pins before and
+       after as the lookups that the slice absorbs with both ``dec*_ready``
+       at 0
+   * - line aliasing
+     - a pending line and victim lookups of lines that differ from it in
+       one bit of line[39:31], line[30:14] or line[3:0]
+   * - missed releases
+     - RELEASE_DIRTY to an untracked line and to a way with a parity error
+   * - cap
+     - 18 kept and 40 overflow releases, then opcode 7 for each, with
+       traffic to the same slice throughout, STATUS bit 2 read, then a new
+       release that must be kept and a LOOKUP_VICTIM of another untracked
+       line that must return REINSERT
+   * - sender order
+     - opcode 7 of a line accepted on channel 3 one cycle ahead of its
+       RELEASE_DIRTY on channel 0, the line still pending afterwards and the
+       free entries counted from the pins, then a release that recovers both
+   * - reset hold
+     - a ``clk`` reset alone with releases outstanding, opcode 7s presented
+       at ``req*_ready`` 0 across the drain of the writeback queue, the hold
+       released by the procedure with STATUS bit 1 read before and after,
+       a ``clk`` reset after a release and a ``ring_rst_n`` reset after an
+       arm
+   * - release procedure
+     - counters read in the wrong order while one slice's decisions are
+       stalled, which the bench's procedure check must report, and a kept
+       and an overflow release between the empty writeback queue and the
+       release, after which STATUS bit 1 stays 1 and victims return DROP
+   * - release window
+     - victim lookups streamed across a release that acts, with the forced
+       decisions ending at one point in acceptance order within the time
+       of the Tacora-VF interface, section 11.2
+   * - commands
+     - a release and a parity injection written 4 ``ring_clk`` cycles apart
+       in both orders and in one write, each acting once
+   * - enable
+     - ENABLE 0 with a pending line, an overflow count above 0 and the
+       hold, and ENABLE toggled while a line is pending
+   * - workload at the cap
+     - the even mix of section 2 with pending entries held at the cap,
+       at least 2.6 operations per cycle
 
 14 RTL status
 =============
