@@ -271,6 +271,25 @@ check-targets:
 	  $(SIGNOFF_OUT)/vf_slice $(SIGNOFF_OUT)/vf_top
 
 # ----------------------------------------------------------------------------
+# Late change
+# ----------------------------------------------------------------------------
+
+# The late change's RTL, testbench and reference models are patches in eco/,
+# applied in name order to a copy of the frozen sources. The copy is written
+# again only where a file's content changes, so that its dates follow content.
+ECO_SRC := $(BUILD_ROOT)/eco/src
+
+.PHONY: eco-src
+eco-src:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	@cp -r rtl tb model tests sim $(ECO_SRC).new/
+	@for patch in $(sort $(wildcard eco/*.patch)); do \
+	  patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -F 0 < $$patch \
+	    || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
+
+# ----------------------------------------------------------------------------
 # Models
 # ----------------------------------------------------------------------------
 
