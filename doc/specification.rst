@@ -87,9 +87,14 @@ depths. The following table gives the figures that set the depth at 64.
    64           2.62            2.616, mean over seeds of 30,000-cycle runs
    ===========  ==============  ===============================================
 
-With 64 entries the bench's workload run (section 12.2) measures 2.6287
-operations per cycle under ``signoff`` bench at both levels, against the
-required 2.6.
+With 64 entries and the arbiter of section 4.4, the bench's workload run
+(section 12.2) measures 2.6190 operations per cycle at its default seed. Over
+seeds 1 to 10 at ten times the bench's window the design loses 1.49 to 1.93%
+against the ideal rate of the drawn mix and sustains 2.6151 to 2.6281, within
+the 2.5% loss that the required 2.6 allows. At the bench's own window of
+about 20,000 cycles the figure spreads by 0.015 between seeds, so about one
+seed in ten falls below 2.6 (2.5978 at ``+seed=2``). The seeds and lengths
+are recorded in the Tacora-VF run record of workload seeds.
 
 3 Slice
 =======
@@ -970,8 +975,8 @@ following table gives them.
 
 The uncontended latency is counted from the cycle in which the request is
 accepted at the north pins to the cycle in which the decision is valid at the
-south pins. The workload run measures over 20,000 cycles after 3,000 cycles
-of warm-up. The sign-off goals ``bench_ops_per_cycle`` and
+south pins. The workload run measures over 20,132 or 20,133 cycles, two
+halves of 10,000 around a ring read, after 3,000 cycles of warm-up. The sign-off goals ``bench_ops_per_cycle`` and
 ``bench_max_uncontended_latency_cycles`` take their figures from the first two
 runs and hold them to the bounds of sections 2 and 5.
 
@@ -1208,9 +1213,11 @@ are merged and none is lost, and a reset of either domain cancels a command
 that has not yet crossed. In ``clk`` the arm sets the slice's arm bit. The
 bit is cleared by a RELEASE_DIRTY in IS, by every release, by a ``clk``
 reset and by a ring reset, which reaches ``clk`` through the command
-crossing as it does for the armed parity injection. A release acts in the cycle in which it crosses when the arm bit is set and
-no RELEASE_DIRTY is in IS in that cycle. Otherwise it only clears the arm
-bit. When one crossing carries both commands, the release is decided first,
+crossing as it does for the armed parity injection. The crossed commands
+are registered once in ``clk`` before they act, to keep the crossing's
+flip-flops off the release's wide fan-out. A release acts in the cycle after
+it crosses when the arm bit is set and no RELEASE_DIRTY is at the head of IS
+in that cycle, issued or stalled. Otherwise it only clears the arm bit. When one crossing carries both commands, the release is decided first,
 on the earlier arm. STATUS bit 1 is the hold and bit 2 is set while the
 overflow count is above 0, each through a two-stage synchronizer into
 ``ring_clk``.
@@ -1256,13 +1263,17 @@ both levels and in flat timing. Opcode 7 already passes the router in
 arrival order and reaches the slice decoder, and the floorplan leaves room
 beside the in-flight table, so the top's RTL is not changed.
 
-The 216 flip-flops of line[39:31], as SDFHx1 cells of 0.36 um2, take
-216 x 0.36 = 78 um2. The rest of the state of section 13.1 (63 flip-flops)
-and the crossings of the two new COMMAND bits and STATUS bits (about 15) add
-about 80 flip-flops, or about 29 um2. With the line compare of 24 entries
-over 40 bits and its control, the change needs about 300 um2 (estimate). The
-routed slice of run 7 leaves about 4,900 um2 of its core free of cells and
-macros (12,111.6 - 2,809.0 - 4,371.3 um2). The compare runs in RD in parallel
+The 216 flip-flops of line[39:31], as SDFHx1 cells of 0.3645 um2, take
+79 um2. The rest of the state of section 13.1 (63 flip-flops) and the
+crossings of the two new COMMAND bits and STATUS bits add about 80
+flip-flops, or about 29 um2. With the line compare of 24 entries over 38
+bits (line[5:4] selects the slice and is the same for every request that
+reaches it) and its control, the change needs about 300 um2 (estimate).
+Synthesis of the patched RTL with the frozen design's script gives 303
+flip-flops and 354 um2 more than the frozen RTL (20,752 to 23,444 cells),
+most of the logic being the compare's 790 exclusive-OR cells. The routed
+slice of run 7 leaves about 4,900 um2 of its core free of cells and macros
+(12,111.6 - 2,809.0 - 4,371.3 um2). The compare runs in RD in parallel
 with the SRAM read path, whose budget section 11 gives, and setup in RD is
 checked by ``signoff`` on the ECO'd slice.
 
