@@ -878,12 +878,14 @@ release, whether or not the hold is set, by the following procedure.
    node, read STATUS. When bit 1 or bit 2 is still 1, software starts
    again at step 1.
 
-RESERVED_OPS must be read before the transfer count, because in the opposite
-order the two can agree while an opcode 7 is still on its way to a slice.
-An opcode 7 that reached a slice after the release would clear the pending
-line of a later RELEASE_DIRTY, or decrement an overflow count that belongs
-to a later writeback, and that line's victim would be reinserted while its
-writeback is still queued.
+RESERVED_OPS is read before the transfer count, so that a match shows that
+every opcode 7 transferred before the read has passed IS. Step 2 alone
+already keeps an opcode 7 that is still on its way harmless. The router
+serves each slice in arrival order, so such an opcode 7 reaches IS ahead of
+any RELEASE_DIRTY of its slice sent later, and a RELEASE_DIRTY that reaches
+IS before the release disarms the slice. Step 3 is kept as a second guard,
+and its reads leave at least one ring packet between the arm and the
+release.
 
 The arm takes effect within 8 ``ring_clk`` cycles after its packet's last
 byte passes the node. The slice then stays armed until a release, a

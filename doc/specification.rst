@@ -920,16 +920,18 @@ the macro address and enable. The macros need 50 ps of hold at their inputs.
 A Python reference model (``model/vf_model.py``) is written from this
 document and the Tacora-VF interface, apart from the RTL, and gives the
 outcome of any request sequence from its acceptance order. Because ordering
-is a main job of the block, two small Murphi models check it, one of the
-request ordering on one line and one of the slice pipeline with its
-in-flight table, cycle by cycle. They were written alongside the first RTL,
-not ahead of it. Their sizes, what they
-leave out and what they found are given in the Tacora-VF protocol models.
-The rules settled while writing them, decisions D1 to D9 of that document,
-are stated in sections 3.2, 3.3 and 4.2. These are not the rows of the
-design review, whose row D1 is the throughput finding of section 2. Each
-counterexample becomes a case in ``tests/cases``, and ``make model`` runs
-the models outside CI.
+is a main job of the block, three small Murphi models check it. One covers
+the request ordering on one line and one the slice pipeline with its
+in-flight table, cycle by cycle. These two were written alongside the first
+RTL, not ahead of it. The third covers one slice with the late change of
+section 13 and its release procedure, cycle by cycle. Their sizes, what they
+leave out and what they found are given in the Tacora-VF protocol models. The rules settled while
+writing the first two, decisions D1 to D9 of that document, are stated in
+sections 3.2, 3.3 and 4.2. These are not the rows of the design review,
+whose row D1 is the throughput finding of section 2. Each counterexample of
+the first two models is a case in ``tests/cases``, and those of the third
+are to become tests of the ECO bench (section 13.5). ``make model`` runs
+the three models outside CI.
 
 12.2 Testbench runs
 -------------------
@@ -1226,8 +1228,9 @@ A release that acts clears its state at the end of its cycle. An opcode 7
 in DC in that cycle then has no effect, and the entries whose pending bits
 the release clears are freed by the rule of section 13.3. No RELEASE_DIRTY
 can be in RD or DC in that cycle, because it would have cleared the arm bit
-in IS and the arm crosses several cycles before any later release. A
-LOOKUP_VICTIM in DC in that cycle is tested against the state before the
+in IS and the arm crosses at least one ring packet (27 ``clk`` cycles)
+before any later release, where 2 cycles are enough (Tacora-VF protocol
+models, section 3). A LOOKUP_VICTIM in DC in that cycle is tested against the state before the
 release and every later one against the cleared state, so the release acts
 at one point in the slice's acceptance order.
 
@@ -1277,13 +1280,17 @@ slice of run 7 leaves about 4,900 um2 of its core free of cells and macros
 with the SRAM read path, whose budget section 11 gives, and setup in RD is
 checked by ``signoff`` on the ECO'd slice.
 
-Before the RTL patch, the slice pipeline model gains kept entries, the
-update flag, opcode 7 through RD and DC, the freeing rule for releases that
-hit and that miss, and the release's clear. The line order model gains a
-``clk`` reset with opcode 7s delayed in the request path, and the release
-procedure with its arm and a RELEASE_DIRTY between the empty writeback queue
-and the release. The ECO bench adds the runs in the following table. These
-runs and models are not built yet.
+The line order and slice pipeline models are left as they are. A third
+Murphi model, ``formal/late_change.m``, runs one slice cycle by cycle with
+its pending bits, update flags, entry freeing, cap and overflow counts, hold
+and arm, together with the release procedure of the Tacora-VF interface,
+section 11.2, and ``make model`` runs it with the other two. Its content,
+checks and result are given in the Tacora-VF protocol models, section 3, and
+its counterexamples in section 4. With the rules of this section it finds no
+fault, and of the 17 changes that it tries, only leaving out step 3 of the
+release procedure gives no counterexample. Its counterexamples are to become
+tests of the ECO bench, which adds the runs in the following table. These
+runs are not built yet.
 
 .. list-table:: ECO bench runs
    :header-rows: 1
