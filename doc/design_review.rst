@@ -220,9 +220,11 @@ N9. Rows E1 to E6 give, for each first case, what was checked or what still
 failed, with the severity of the first case. The reviewer also found the
 throughput at the cap sound, and specification section 13.2 now derives it
 from the peak of 3 to 4 busy entries rather than from the mean entry life.
-Both documents have been corrected for every row. The ECO runs and models in
-the last column are those of specification section 13.5 and are not built
-yet.
+Both documents have been corrected for every row. The ECO runs in the last
+column are those of specification section 13.5. The models named there are
+the late change model of the Tacora-VF protocol models, section 3, whose
+settings for rows E1 to E4, E6, N1, N2 and N4 each give a counterexample,
+and whose run with every setting off finds none.
 
 The following table gives the rows, the first review's cases first.
 
@@ -245,7 +247,7 @@ The following table gives the rows, the first review's cases first.
      - None further. Set, clear and test in DC (specification, section
        13.3).
      - ECO run same-line spacing, with spacing 0 on channels 0 and 1 and on
-       channels 2 and 3 in both orders, slice pipeline model
+       channels 2 and 3 in both orders, late change model
    * - E2
      - Held. The update flag is cleared at the end of WR, so an update of
        the same sector issued one cycle after a RELEASE_DIRTY waits for its
@@ -254,7 +256,7 @@ The following table gives the rows, the first review's cases first.
      - serious
      - None further (specification, section 13.3).
      - ECO run kept entries, with an update of the set 100 cycles later
-       while the release is pending, slice pipeline model
+       while the release is pending, late change model
    * - E3
      - Held for releases that hit. The rule freed an entry only in a cycle
        in which it was written or already written, and a RELEASE_DIRTY
@@ -266,7 +268,7 @@ The following table gives the rows, the first review's cases first.
        cycle, in which its pending bit is clear or is being cleared
        (specification, section 13.3).
      - ECO run entry freeing, for hits, misses and parity errors with
-       opcode 7 at 1 to 5 cycles, slice pipeline model
+       opcode 7 at 1 to 5 cycles, late change model
    * - E4
      - Failed. The count check covered only transferred opcode 7s, so one
        still inside the LLC or presented at ``req*_ready`` 0 arrived after
@@ -285,7 +287,7 @@ The following table gives the rows, the first review's cases first.
        count and every pending bit, STATUS bit 1 shows the hold, and a
        reset of either domain disarms (interface, section 11.2,
        specification, section 13.4).
-     - ECO runs reset hold and release procedure, line order model with
+     - ECO runs reset hold and release procedure, late change model with
        the procedure and a RELEASE_DIRTY between the empty queue and the
        release
    * - E5
@@ -331,8 +333,8 @@ The following table gives the rows, the first review's cases first.
      - minor
      - Opcode 7 clears one matching pending entry, the lowest-numbered
        (specification, section 13.3).
-     - ECO run same-line spacing (two releases, one opcode 7), slice
-       pipeline model
+     - ECO run same-line spacing (two releases, one opcode 7), not in the
+       late change model, whose settings have no other choice of entry
    * - N4
      - The same wording as in row E3 leaves a release that misses or finds
        a parity error unfreed.
