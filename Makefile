@@ -151,10 +151,10 @@ ci-flow: $(BUILD_ROOT)/vf_slice/4_scan.odb
 CI_OUT := $(BUILD_ROOT)/ci
 
 .PHONY: check check-lock check-model check-bench-slice check-bench-top check-trace \
-        check-proofs check-slvt check-early
+        check-proofs check-slvt check-early check-bench-slice-eco check-bench-top-eco
 
 check: check-lock check-model check-bench-slice check-bench-top check-trace check-proofs \
-       ci-flow check-slvt check-early
+       ci-flow check-slvt check-early check-bench-slice-eco check-bench-top-eco
 
 check-lock:
 	signoff lock
@@ -169,6 +169,11 @@ check-bench-slice:
 check-bench-top:
 	signoff run signoff/vf_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	  --out $(CI_OUT)/vf_top
+
+# The late change's bench, mutants and coverage on the patched copy
+check-bench-slice-eco check-bench-top-eco: check-bench-%-eco: eco-src
+	signoff run signoff/vf_$*_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
+	  --out $(CI_OUT)/vf_$*_eco
 
 check-trace:
 	$(PYTHON) scripts/trace_check.py
@@ -225,7 +230,9 @@ vf_top-reset_sim: $(BUILD_ROOT)/vf_top/1_synth.v $(BUILD_ROOT)/vf_slice/1_synth.
 	$(PYTHON) scripts/reset_sim.py $(TOP_DFT) --block-netlist $(SLICE_DFT) --work $(DFT_BUILD)/reset/vf_top_$(DFT_NAME)
 
 # Flat timing of both levels, one session for each mode and corner. The runs
-# go one after another, since each writes the netlists it reads.
+# go one after another, since each writes the netlists it reads. The budget
+# table of the integration notes is written from their logs.
+FLAT_RUN ?= the build in $(BUILD_ROOT)
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(BUILD_ROOT)/flat/logs
@@ -236,6 +243,8 @@ flat-timing:
 	    || { tail -n 20 $(BUILD_ROOT)/flat/logs/$$run.log; exit 1; }; \
 	  grep '^VERDICT' $(BUILD_ROOT)/flat/logs/$$run.log; \
 	done
+	$(PYTHON) scripts/budget_table.py $(BUILD_ROOT)/flat/logs --run "$(FLAT_RUN)" \
+	  --output $(BUILD_ROOT)/flat/budget_table.rst
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -17,8 +17,8 @@ reported only faults that they could show with a failing case. Rows R1 to
 R13 are their findings. A second review of the plan, working in the same way,
 added rows P1 to P4. Row D1 was found by the project's own throughput
 run. The plan has been corrected for every row, and the last column names the testbench run, ``signoff`` check or project script that
-covers it. Runs of the ECO bench belong to the late change and are not built
-yet.
+covers it. Runs of the ECO bench belong to the late change and are given in
+the Tacora-VF specification, section 13.5.
 
 The following table gives the findings, most serious first within each
 review.

@@ -1288,9 +1288,13 @@ section 11.2, and ``make model`` runs it with the other two. Its content,
 checks and result are given in the Tacora-VF protocol models, section 3, and
 its counterexamples in section 4. With the rules of this section it finds no
 fault, and of the 17 changes that it tries, only leaving out step 3 of the
-release procedure gives no counterexample. Its counterexamples are to become
-tests of the ECO bench, which adds the runs in the following table. These
-runs are not built yet.
+release procedure gives no counterexample. Its counterexamples are tests of
+the ECO bench, which is a patch of the testbench and the reference models in
+``eco/`` and adds the runs in the following table. After every ``clk`` reset
+the bench's software follows the release procedure, and its model of the
+LLC sends one opcode 7 for each RELEASE_DIRTY. The sign-off command allows
+twelve runs, so the new runs share entries with the frozen ones, for example
+``+test=stalls,entry_freeing,sender_order``.
 
 .. list-table:: ECO bench runs
    :header-rows: 1
