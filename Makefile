@@ -298,6 +298,9 @@ eco-src:
 	done
 	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
 
+# The change made on the routed slice, in build/vf_slice_eco
+include flow/eco.mk
+
 # ----------------------------------------------------------------------------
 # Models
 # ----------------------------------------------------------------------------

@@ -1,0 +1,121 @@
+# ============================================================================
+# eco_place.tcl    New cells of the ECO legalized beside their logic
+# ============================================================================
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+
+read_db $build/eco_1_patch.odb
+source flow/eco_nets.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Fill gives way to the new cells, and the fill stage puts it back
+remove_fillers
+set before [placement_of]
+
+# Every cell of the frozen layout is locked, so that the legalizer moves
+# only the new ones, each from the place its connections gave it
+set locked {}
+set guesses [dict create]
+foreach inst [$block getInsts] {
+  if {[eco_added $inst]} {
+    dict set guesses [$inst getName] [$inst getLocation]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair of the new logic
+# ----------------------------------------------------------------------------
+
+# The copied cones come from synthesis without the buffering and sizing that
+# the frozen cells had from placement on, and missed setup by 193 ps with
+# 1,701 slew violations. They are repaired here on placement parasitics.
+# The frozen cells stay locked, so that the repair's buffers and the cells
+# that it resizes are legalized around them.
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+estimate_parasitics -placement
+foreach line [timing_lines] {
+  puts "eco_place: before repair, $line"
+}
+set locked_masters [masters_of $locked]
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+source flow/hold_repair.tcl
+repair_hold constraints/$level.func.sdc
+puts "eco_place: [keep_locked_widths $locked_masters] frozen cells take their old width back"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+set after_repair [timing_lines]
+foreach line $after_repair {
+  puts "eco_place: after repair, $line"
+}
+
+# ----------------------------------------------------------------------------
+# Report and database
+# ----------------------------------------------------------------------------
+
+set moved 0
+set resized 0
+set gone 0
+set after [placement_of]
+dict for {name place} $before {
+  if {[dict exists $guesses $name]} {
+    continue
+  }
+  if {![dict exists $after $name]} {
+    incr gone
+    continue
+  }
+  set now [dict get $after $name]
+  if {[lrange $now 0 1] ne [lrange $place 0 1]} {
+    incr moved
+  }
+  if {[lindex $now 2] ne [lindex $place 2]} {
+    incr resized
+  }
+}
+
+set travel {}
+dict for {name guess} $guesses {
+  lassign $guess x y
+  lassign [[$block findInst $name] getLocation] px py
+  lappend travel [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+}
+set travel [lsort -real $travel]
+set count [llength $travel]
+set report [open $reports/eco_place.rpt w]
+puts $report [format "%-32s %d" "new cells placed" $count]
+puts $report [format "%-32s %d" "frozen cells moved" $moved]
+puts $report [format "%-32s %d" "frozen cells resized" $resized]
+puts $report [format "%-32s %d" "frozen cells removed" $gone]
+puts $report [format "%-32s %d" "repair cells added" [expr {[dict size $after] - [dict size $before]}]]
+foreach line $after_repair {
+  puts $report "placement parasitics: $line"
+}
+if {$count} {
+  puts $report [format "%-32s %.2f um" "median move from first place" [lindex $travel [expr {$count / 2}]]]
+  puts $report [format "%-32s %.2f um" "largest move from first place" [lindex $travel end]]
+}
+close $report
+puts "eco_place: $count new cells placed, frozen cells $moved moved, $resized resized, $gone removed"
+
+write_db $build/eco_2_place.odb

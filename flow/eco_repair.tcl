@@ -1,0 +1,114 @@
+# ============================================================================
+# eco_repair.tcl    Repair of the changed slice on extracted parasitics
+# ============================================================================
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+
+source flow/extracted.tcl
+source flow/eco_nets.tcl
+read_extracted $build/eco_3_route.odb $build/eco_4_repair.spef
+
+set block   [ord::get_db_block]
+set reports $build/reports
+
+# ----------------------------------------------------------------------------
+# Misses on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Setup and slew must not miss, and hold keeps the guard at both corners
+set misses {}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene max] < 0} {
+    lappend misses "$corner setup"
+  }
+  if {1e12 * [sta::worst_slack_scene $scene min] < $::env(ECO_HOLD_GUARD)} {
+    lappend misses "$corner hold"
+  }
+}
+if {[sta::max_slew_violation_count]} {
+  lappend misses "slew"
+}
+
+set report [open $reports/eco_repair.rpt w]
+puts $report "extracted, before repair"
+foreach line [timing_lines] {
+  puts $report "  $line"
+  puts "eco_repair: $line"
+}
+puts $report "misses: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
+
+if {![llength $misses]} {
+  close $report
+  file copy -force $reports/eco_3_route.drc.rpt $reports/5_4_eco.drc.rpt
+  file copy -force $build/eco_3_route.odb $build/5_4_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every placed cell is locked, the ECO's own included, so that only the
+# repair's new and resized cells are legalized
+set pins_before   [net_pins]
+set places_before [placement_of]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
+set locked_masters [masters_of $locked]
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+source flow/hold_repair.tcl
+set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+repair_hold constraints/$level.func.sdc
+puts "eco_repair: [keep_locked_widths $locked_masters] locked cells take their old width back"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route of the repaired nets
+# ----------------------------------------------------------------------------
+
+set changed [changed_nets $pins_before [net_pins] $places_before [placement_of]]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_4_eco.congestion.rpt
+detailed_route -output_drc $reports/5_4_eco.drc.rpt -drc_report_iter_step 10 \
+  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+set violations [detailed_route_num_drvs]
+
+set added 0
+set resized 0
+set places_after [placement_of]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $places_before $name] 2] ne [lindex $place 2]} {
+    incr resized
+  }
+}
+puts $report [format "%-28s %d" "cells added" $added]
+puts $report [format "%-28s %d" "cells resized" $resized]
+puts $report [format "%-28s %d" "nets routed again" [llength $changed]]
+puts $report [format "%-28s %d" "router markers" $violations]
+close $report
+puts "eco_repair: $added cells added, $resized resized, [llength $changed] nets routed again,\
+  $violations violations after detailed route"
+
+write_db $build/5_4_eco.odb

@@ -1,0 +1,103 @@
+# ============================================================================
+# eco_route.tcl    Incremental global and detailed route of the changed nets
+# ============================================================================
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+
+read_db $build/eco_2_place.odb
+source flow/load.tcl
+source flow/eco_nets.tcl
+
+set block   [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The patch took the wires off every net whose pins it changed. Each of
+# those nets has a pin taken off and put back once the incremental route has
+# started, which marks it for the incremental route.
+set nets [unrouted_nets]
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
+global_route -start_incremental
+foreach net $nets {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/eco_3_route.congestion.rpt
+puts "eco_route: [llength $nets] nets routed again"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The router starts from the wires of the other nets and routes those
+# without, though its first pass still works through the whole slice. It
+# can stop on a pin without access point (DRT-1231) on a net that the
+# change did not touch. The nets named in the message, and the nets of the
+# instances named there, then lose their wires too, and the route runs again.
+proc wires_off_named {message} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach word [regexp -all -inline {[^\s'"()<>,]+} $message] {
+    set names [list $word]
+    if {[string first / $word] > 0} {
+      lappend names [string range $word 0 [expr {[string last / $word] - 1}]]
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend found $net
+      }
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend found [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  set count 0
+  foreach net [lsort -unique $found] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_3_route.drc.rpt -drc_report_iter_step 10 \
+      -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![wires_off_named $message]} {
+    error $message
+  }
+  puts "eco_route: detailed route stopped ($message), nets named there routed again"
+}
+set violations [detailed_route_num_drvs]
+puts "eco_route: $violations violations after detailed route"
+
+set report [open $reports/eco_route.rpt w]
+puts $report [format "%-28s %d" "nets routed again" [llength $nets]]
+puts $report [format "%-28s %d" "router markers" $violations]
+foreach net $nets {
+  puts $report "rerouted  [$net getName]"
+}
+close $report
+
+write_db $build/eco_3_route.odb

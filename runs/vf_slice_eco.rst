@@ -1,0 +1,175 @@
+..
+   ===========================================================================
+   vf_slice_eco.rst    Late change made on the routed slice
+   ===========================================================================
+
+##########################################
+Slice ECO of the late change, first run
+##########################################
+
+The late change of the Tacora-VF specification, section 13, was made as a
+functional ECO on the slice's routed database with the stages of
+flow/eco.mk, which write build/vf_slice_eco. The patched RTL
+(eco/10_rtl.patch) was synthesized with the frozen synthesis script, its
+netlist compared with the frozen one register by register, and the
+changed cones copied into the database, placed, repaired and routed.
+
+The start must be the frozen ``6_final.odb``. It was not built in time for
+this run, so the figures below come from a stand-in start, the frozen
+flow's ``5_3_route.odb`` of the same build (detailed route done, before its
+extracted-parasitic repair, swap and fill). The stages ran on it outside
+make with the same scripts. Where a figure is missing, the stage did not
+finish in this run.
+
+1 Synthesis
+===========
+
+The patched sources gave 6,660 flip-flops against 6,357 and 3,621.3 um2 of
+cells against 3,267.3 um2, so the change adds 303 flip-flops and 354 um2.
+The specification's estimate was about 296 flip-flops and 300 um2.
+
+2 Cone comparison and patch
+===========================
+
+Registers were matched by name, with the five unnamed ones paired by the
+structure of their next state. Every register input, clock-gate enable,
+macro input and output of the new netlist was compared with the frozen one
+by structural hash, then by 256 random patterns, and the pairs that differed
+in structure but not in value went to ``equiv_simple`` in Yosys. The
+following table gives the result.
+
+.. list-table:: Endpoints of the new netlist
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Endpoints
+     - Count
+   * - equal in structure
+     - 5,237
+   * - equal by proof
+     - 1,611
+   * - changed, with a differing pattern
+     - 52
+   * - changed, not proved equal
+     - 23
+   * - new (new registers)
+     - 303
+   * - removed
+     - 0
+
+The 75 changed registers are ``u_issue.busy`` and ``u_issue.entry_update``
+(24 each, the freeing rule and update flag of section 13.3),
+``u_decision.waiting_result`` (24, the forced DROP), ``dec_data[46]`` and
+``ring_out_data[1]`` and ``[2]`` (the STATUS bits). Their cones and those of
+the new registers need 2,770 gates of the new netlist. 177 of them were
+matched to frozen nets of the same value and proved equal, and the other
+2,593 were copied. The sweep removed 175 frozen gates left without loads.
+The 303 new flip-flops are SDFHx1 cells, each on the nearest leaf buffer
+of its tree with at most four new sinks a leaf, and stitched into the chain
+of the nearest chained register of its clock. A chain takes new registers
+only up to its share of its clock, and a synchronizer's first stage is
+followed by its second.
+
+.. list-table:: Patch figures
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - cells added (flip-flops)
+     - 2,896 (303)
+   * - cells removed
+     - 175
+   * - nets whose wires were removed
+     - 1,385
+   * - chains 0 to 3 (``clk``), 4 (``ring_clk``)
+     - 1,630, 1,630, 1,630, 1,623 and 147
+
+3 Placement
+===========
+
+Fill was removed, every frozen cell locked and the new cells legalized from
+the mean place of their connections. The copied cones carry none of the
+buffering that the frozen cells got from placement on, so they were repaired
+on placement parasitics with the frozen cells still locked. A frozen cell
+that the repair widened took its old master back (19 cells), since it could
+not be legalized in place.
+
+.. list-table:: Placement parasitics before and after the repair
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - setup WNS, slow
+     - -193.0 ps
+     - -10.5 ps (one endpoint)
+   * - hold WNS, fast
+     - -90.3 ps
+     - +10.0 ps
+   * - slew violations
+     - 1,701
+     - 10
+   * - repair cells added
+     - none
+     - 428
+
+No frozen cell was moved or removed. 14 frozen cells changed master at the
+same width. The new cells moved 3.6 um (median) and 13.7 um at most from
+their first place.
+
+4 Route
+=======
+
+The 4,709 nets without wires (new nets and those whose pins changed) were
+marked for the incremental global route. The detailed route starts from the
+wires of the other nets, but its first pass still works through the whole
+slice. At four threads, beside the frozen build's own route on eight, the
+first pass took 54.5 minutes and left 18,764 markers, against 8,389 after
+the first pass of the frozen slice's full route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18764.
+   [INFO DRT-0267] cpu time = 03:35:21, elapsed time = 00:54:29, memory = 9913.80 (MB)
+
+Most are shorts and spacing on M2 and M3 (2,737 and 3,157 shorts) and cut
+spacing on V3 (1,298). The run was stopped in the second pass, so the route
+stage's result, the repair on extracted parasitics and the later stages are
+not known.
+
+5 Checks
+========
+
+The netlist of the placed stand-in was compared with the new synthesis by
+``flow/eco_cones.py --check``. Every endpoint is equal but ``scan_out[0]``
+to ``[4]``, which scan inserts. The same check on the frozen netlist fails
+with 75 endpoints that differ and 303 registers missing. ``signoff run
+--only equiv`` on the placed stand-in passed (6,664 registers, 59 outputs,
+300 macro inputs), as did ``size`` (21,487 logic cells) and ``structure``.
+``crossings`` found six unlisted crossings of the late change, and passed
+with the two entries of ``signoff/vf_slice_eco.physical.toml``. The scan
+shift of ``scripts/scan_shift.py`` passed on all five chains of the placed
+stand-in.
+
+The frozen check of the placed stand-in against its start kept ports, pins,
+pin order and outline, and failed placement on the 175 removed gates and the
+clock tree on the 303 new flip-flops. With the except list that the patch
+stage writes it passed, with the following figures:
+
+.. code-block:: text
+
+   figures: cells_added=3324 cells_removed=175 cells_resized=14 cells_moved=0 nets_rerouted=1560
+
+6 Not run or not met
+====================
+
+* The run did not start from the frozen ``6_final.odb``, which was not built
+  in time, and the detailed route was stopped in its second pass. The repair
+  on extracted parasitics, swap, fill, final netlist, GDS and views were not
+  reached, and those stages have not run once.
+* Setup missed by 10.5 ps on placement parasitics at one endpoint before
+  routing. Timing on extracted parasitics is not known.
+* Timing, DRC, LVS, drop and the other layout checks of the sign-off were not
+  run on the changed slice.
