@@ -192,13 +192,41 @@ views contain the slices.
 With them go the port budgets of both levels (Tacora-VF specification,
 section 8) and the report of flat timing across both levels.
 
-8 Status
+8 Port budgets, flat timing and clocks
+======================================
+
+Every signal between the top and a slice is registered on both sides, and
+the period at each slice pin is split between the two levels as the
+Tacora-VF specification, section 8.2, derives. Flat timing reads both levels'
+final netlists and parasitics together, with each slice's own parasitics in
+all four instances, in each mode at SS and FF. At SS it divides the worst
+setup path through each pin group of each slice instance at the pin, counts
+both sides from the mean ``clk`` arrival at every register of the flat
+design, and fails when either side is over its share. ``make flat-timing``
+writes the budget table, with the worst of the four instances for each
+group, as ``build/flat/budget_table.rst`` from the logs of those runs. The table of the current build is not yet written, because its
+top is not yet built (section 9). In the earlier build (slice run 7, top run
+6), every pin group met its path, and three were over their share: the
+``dec_valid`` pins of slices 2 and 3 on the top's side, ``req_valid`` of
+slice 1 on the slice's side, and the scan inputs of slice 0 in ``shift``.
+The arbiter change, the balanced clock trees and the scan input budget of
+the Tacora-VF specification, sections 4.4, 6.1 and 8.2, address them.
+
+9 Status
 ========
 
-Sign-off has not yet run at either level. The bench checks pass under
-``signoff`` at both levels, and both levels have been placed, but neither
-has been routed. The RTL is not frozen, the late change has not been made,
-and none of the views above has been built for delivery or checked. The
-runs so far are listed in the Tacora-VF run index. The power and IR-drop
-figures in these notes are estimates, and views delivered before sign-off
-passes must be taken as unsigned.
+The slice and the top were signed off once, from one clean build (slice run
+7, top run 6), before the balanced clock trees, the arbiter change of the
+Tacora-VF specification, section 4.4, and the late change. The Tacora-VF
+run index lists the builds since then and how far each has come. Until the
+top with the balanced trees has passed sign-off and flat timing, the views
+of either level are unsigned, and the budget table above is not given for
+them.
+
+The late change (specification, section 13) is specified, reviewed,
+modelled and verified in simulation on its patched RTL at both levels. Its
+ECO on the routed slice is scripted and has not yet been run on the frozen
+final database, so no view of the changed slice exists. The software rule
+of section 4 for the release of the hold applies to the changed design only.
+The power and IR-drop figures in these notes rest on the typical-only SRAM
+model and are estimates.

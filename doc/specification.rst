@@ -1381,7 +1381,9 @@ The following table gives the points that are still open.
      - State
      - Section
    * - late change
-     - The dirty-release change of section 13 is specified and not built.
+     - The dirty-release change of section 13 is specified, modelled and
+       verified in simulation on its patched RTL. Its ECO on the routed
+       slice has run through placement only.
      - 13
    * - sign-off of the balanced trees
      - Both levels are being rebuilt with the balanced clock trees and the

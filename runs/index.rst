@@ -183,6 +183,39 @@ it. The following table gives every run so far and names its record.
      - 6,027 after pass 0, 0 after pass 3
      - 23,456 instances
 
+   * - slice build A, commit 5fba67f (``runs/signoff.rst``, section 1)
+     - GDS, views and sign-off
+     - +62.3 ps slow, sign-off
+     - 0.0 ps
+     - +9.0 ps fast, sign-off
+     - 0
+     - 0 router markers after the ECO stage's pass 7, 0 DRC markers judged
+     - 4,379 um2 of cells, SIGNOFF PASS with ``--record``
+   * - top build A, commit 5fba67f (``runs/signoff.rst``, section 1)
+     - detailed route, stopped
+     - +23.3 ps slow at global route
+     - 0.0 ps
+     - +10.0 ps fast at global route
+     - 0
+     - not reached
+     - ``clk`` skew 42.8 ps at global route
+   * - slice build B, commit 5fba67f (``runs/repeatability.rst``, section 3)
+     - ECO stage's route, stopped
+     - not reached
+     - not reached
+     - -2.9 ps fast before the ECO stage, as build A
+     - 0
+     - 8,561 after the ECO stage's pass 0, as build A
+     - not compared
+   * - slice ECO of the late change on build A (``runs/vf_slice_eco.rst``)
+     - ECO placement
+     - -41.8 ps slow, placement parasitics
+     - -41.8 ps
+     - +10.0 ps fast, placement parasitics
+     - not routed
+     - not run
+     - 2,896 cells added, 175 removed, 0 frozen cells moved
+
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
 trees and the macro hold buffers. Figures marked sign-off come from the
@@ -196,7 +229,9 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 2 Not yet run
 =============
 
-The late change of the Tacora-VF specification, section 13, is not built.
+The late change of the Tacora-VF specification, section 13, has run on the
+routed slice through its ECO placement only. The top of build A, flat timing
+and the clock targets of the balanced trees have not run.
 The DRC deck of the sign-off command ran on a sample of each die's windows.
 The bench results and the throughput figures are given in the Tacora-VF
 specification, sections 2 and 5.

@@ -67,5 +67,20 @@ the comparison of the slice.
 It was seen to fail on the builds of section 1, where it printed ``FAIL 26
 of 41 outputs differ or are missing``.
 
-The top's comparison follows in the sign-off record once both top builds
-have ended.
+The top builds of A and B did not run to their end, because their runs were
+stopped first.
+
+3 Builds A and B of commit 5fba67f, on another machine
+======================================================
+
+The machine of section 2 was replaced before the tops were built. Two new
+clean clones of commit 5fba67f, whose flow differs from c9685b1 only in how
+the top's scan and timing scripts find the slice's views, were built on the
+new machine in the same way, again at eight threads, into empty folders.
+The slice of build A came out with the same sign-off figures as build A of
+section 2 on the first machine: setup +62.3 ps, hold +9.0 ps at FF, 4,379.2
+um2 of cells and 30.63 mW. Only these rounded figures of the first machine's
+run are kept, so this is no comparison of the outputs themselves. Build B ran at a lower priority and had reached the ECO
+stage's route when its run was stopped, with the same first-pass figure as A
+(8,561 markers). Neither the stage-by-stage comparison of the two slices
+nor any comparison of the tops has been run on this machine.

@@ -1,19 +1,19 @@
 name,figure,value
 vf_slice,bench_ops_per_cycle,2.6401
-vf_slice,bench_uncontended_latency_cycles,8
-vf_slice,cell_area_um2,4314.35
+vf_slice,bench_uncontended_latency_cycles,9
+vf_slice,cell_area_um2,4379.23
 vf_slice,core_area_um2,12111.6
 vf_slice,die_area_um2,12148.9
 vf_slice,excepted_endpoints,332
 vf_slice,exceptions,20
-vf_slice,hold_slack_ns,0.007224
+vf_slice,hold_slack_ns,0.009017
 vf_slice,max_delays_ns,1
 vf_slice,period_ns,1.111
-vf_slice,power_mw,29.7681
-vf_slice,setup_slack_ns,0.048556
+vf_slice,power_mw,30.6285
+vf_slice,setup_slack_ns,0.062343
 vf_slice,synth_cells,20748
 vf_slice,timed_endpoints,26340
-vf_slice,wire_length_um,161311
+vf_slice,wire_length_um,161718
 vf_top,bench_ops_per_cycle,2.6401
 vf_top,bench_uncontended_latency_cycles,8
 vf_top,cell_area_um2,3354.84

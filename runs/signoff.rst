@@ -9,12 +9,90 @@ Sign-off runs
 
 The sign-off command was run on each routed level in both modes at the slow,
 typical and fast corners, with power from the sustained workload of the
-bench and 3 mW for each SRAM. The current result is the run of ``make
-signoff`` in a clean checkout, whose figures are kept in
-``runs/signoff.csv``, which the command wrote with ``--record``. The earlier
-runs of each level follow it.
+bench and 3 mW for each SRAM. ``runs/signoff.csv`` holds the recorded
+figures: the slice's from build A of commit 5fba67f (section 1), the top's
+from top run 6 of the clean-checkout run of commit e16f93f (section 2).
+``make signoff`` compares every run with it, and ``make record`` writes it
+after a deliberate change.
 
-1 Clean-checkout run
+1 Build A of commit 5fba67f, slice
+==================================
+
+A clean clone of commit 5fba67f was built at eight threads into an empty
+folder with ``make vf_top-views``, the first build with the balanced clock
+trees, the arbiter change and the record compared by ``make signoff``. Its
+slice reached its views and GDS, and the sign-off command, run with
+``--record`` because the figures change on purpose (balanced trees,
+latency 9), gave:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 91 (control): rtl/vf_snapshot_xfer.sv:35
+   SIGNOFF PASS vf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first call of the command on the same build failed ``drc`` and ``lvs``
+with no GDS, because ``make vf_top-views`` writes the slice's GDS only when
+the top reaches its own GDS stage; ``make vf_slice-gds`` wrote it, and the
+call above followed. The following table gives the slice's figures against
+those of slice run 7.
+
+.. list-table:: Slice sign-off figures, build A and slice run 7
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Build A (5fba67f)
+     - Slice run 7 (e16f93f)
+   * - Setup slack, ``func`` SS
+     - +62.3 ps, ``u_ingress.front_valid`` to the ICG of ``u_head_gate``
+     - +48.6 ps
+   * - Hold slack, worst of both modes and all corners
+     - +9.0 ps at FF (+22.3 ps at SS)
+     - +7.2 ps at FF
+   * - ``clk`` port registers from the mean, SS (limit 55.6 ps)
+     - 16.1 ps
+     - 41.9 ps
+   * - Clock pin slew, TT (limit 60 ps)
+     - 39.6 ps
+     - 44.3 ps
+   * - Data slew, SS (limit 320 ps)
+     - 287.9 ps
+     - 268.5 ps
+   * - Static drop, VDD and VSS (limit 0.5%)
+     - 0.270% and 0.298%
+     - 0.270% and 0.265%
+   * - Power on the workload run, TT
+     - 30.63 mW
+     - 29.77 mW
+   * - Cell area after routing
+     - 4,379.2 um2
+     - 4,314.4 um2
+   * - DRC markers judged
+     - 0, on 36 of the die's 126 windows
+     - 0, on 36 of the die's 126 windows
+   * - Mutants caught
+     - 30 of 30, 19 of 20 (survivor 91)
+     - 29 of 30, 19 of 20
+   * - Bench throughput, uncontended latency
+     - 2.6401, 9 cycles
+     - 2.6401, 8 cycles
+
+The top of build A had passed its global route (setup +23.3 ps at SS, hold
++10.0 ps at FF, ``clk`` skew 42.8 ps against 88.9 ps in top run 6) and was in
+detailed route when its run was stopped, so neither the top's sign-off, nor
+flat timing, the budget table, the clock targets of ``make check-targets``
+or the record compared by a second build has run on this build. The mean
+``clk`` insertion of the top at global route, 518.2 ps at SS, is above the
+500 ps of the top's range in the Tacora-VF specification, section 6.1, as
+measured by the stage report, and must be read again by the target script.
+
+2 Clean-checkout run
 ====================
 
 A clone of the repository with an empty build folder was built at eight
@@ -49,7 +127,7 @@ were then run again with ``--record``, which wrote their figures, and gave:
    SIGNOFF PASS vf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS vf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The Makefile now passes ``--record`` itself. The following table gives the
+The Makefile then passed ``--record`` itself, which it no longer does. The following table gives the
 main figures of the clean-checkout run.
 
 .. list-table:: Sign-off figures, clean-checkout run
@@ -145,7 +223,7 @@ than their share while their paths still meet: ``req_valid`` of
 In ``shift`` the top's side of the five ``scan_in`` groups of ``u_slice0``
 takes 84 to 106 ps more than its 4 ns share.
 
-2 Slice, run 6
+3 Slice, run 6
 ==============
 
 The first run of the slice failed in one check. Removal at the two stages of
@@ -214,7 +292,7 @@ edges (``rtl/vf_snapshot_xfer.sv``, line 35), never with an older value, so
 no read of the registers differs. Each is a weakness of the bench, which the
 check's bars (85% and 70%) allow, and no run has yet been written for 15.
 
-3 Top, runs 1 and 3
+4 Top, runs 1 and 3
 ===================
 
 The top was built with ``make vf_top-views`` at eight threads on the views
@@ -315,7 +393,7 @@ the misses of run 3 listed, the same layout was run again whole:
 The port buffers pass. Five long nets miss the slew limit at SS, worse than in run 1
 (392.8 ps against 320 ps), and one input misses hold at FF by 0.085 ps.
 
-4 Flat timing of the earlier runs
+5 Flat timing of the earlier runs
 =================================
 
 ``make flat-timing`` timed both routed levels as one netlist in OpenSTA,
@@ -400,7 +478,7 @@ section 8:
    u_slice2  dec_valid      out      197.7     753.5     667     159.8     444  top over by 86.9
    u_slice3  dec_valid      out      210.9     770.7     667     129.4     444  top over by 104.1
 
-5 Not checked
+6 Not checked
 =============
 
 The SRAM has a typical timing view only, so paths that touch it are

@@ -162,14 +162,68 @@ stage writes it passed, with the following figures:
 
    figures: cells_added=3324 cells_removed=175 cells_resized=14 cells_moved=0 nets_rerouted=1560
 
-6 Not run or not met
+6 Run on the frozen final database
+==================================
+
+The patch and placement stages then ran through make (``make eco-src`` and
+``make vf_slice_eco-place`` at four threads) on the frozen ``6_final.odb`` of
+build A of commit 5fba67f, whose slice passed sign-off (Tacora-VF sign-off
+runs, section 1). The stages logged the following lines.
+
+.. code-block:: text
+
+   eco_patch: 2896 cells added (303 flip-flops), 175 removed, 75 registers changed, 1385 nets lose their wires
+   eco_patch: chain 0 on clk, 1630 flip-flops
+   eco_patch: chain 4 on ring_clk, 147 flip-flops
+   eco_place: before repair, slow  setup WNS   -192.4 ps  TNS    -6813.9 ps  hold WNS   -110.2 ps
+   eco_place: before repair, slew violations 1703  capacitance violations 0
+   eco_place: after repair, slow  setup WNS    -41.8 ps  TNS      -41.8 ps  hold WNS     11.0 ps
+   eco_place: after repair, fast  setup WNS    182.6 ps  TNS        0.0 ps  hold WNS     10.0 ps
+   eco_place: after repair, slew violations 10  capacitance violations 0
+   eco_place: 2896 new cells placed, frozen cells 0 moved, 8 resized, 0 removed
+
+The following table compares the two starts.
+
+.. list-table:: Patch and placement on the stand-in and on the frozen final database
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Stand-in (``5_3_route.odb``)
+     - Frozen ``6_final.odb``
+   * - Cells added, removed
+     - 2,896, 175
+     - 2,896, 175
+   * - Nets that lose their wires
+     - 1,385
+     - 1,385
+   * - Repair cells added at placement
+     - 428
+     - 414
+   * - Frozen cells moved, resized
+     - 0, 14
+     - 0, 8
+   * - Setup WNS at SS after repair, placement parasitics
+     - -10.5 ps
+     - -41.8 ps
+   * - Hold WNS at SS and FF after repair
+     - +10.0 ps
+     - +11.0 ps and +10.0 ps
+   * - Slew violations after repair
+     - 10
+     - 10
+
+One setup endpoint misses by 41.8 ps on placement parasitics, and its path
+has not been read. The route stage has not run on this start.
+
+7 Not run or not met
 ====================
 
-* The run did not start from the frozen ``6_final.odb``, which was not built
-  in time, and the detailed route was stopped in its second pass. The repair
+* The route was run only on the stand-in, and stopped there in its second
+  pass. On the frozen ``6_final.odb`` only the patch and placement ran. The repair
   on extracted parasitics, swap, fill, final netlist, GDS and views were not
   reached, and those stages have not run once.
-* Setup missed by 10.5 ps on placement parasitics at one endpoint before
-  routing. Timing on extracted parasitics is not known.
+* Setup misses by 41.8 ps on placement parasitics at one endpoint before
+  routing, on the frozen start. Timing on extracted parasitics is not known.
 * Timing, DRC, LVS, drop and the other layout checks of the sign-off were not
   run on the changed slice.

@@ -11,93 +11,108 @@ stations, two decision channels and the register ring. The design is built
 on the ASAP7 PDK for 900 MHz, as the hardened slice `vf_slice`, placed four
 times, and the top `vf_top`.
 
-![Routed slice: logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_route.png)
+![Routed slice of build A (commit 5fba67f): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_route.png)
 
-**Status: signed off at both levels.** A clean checkout built both levels to
-GDS and their hand-off views with `make signoff` (commit e16f93f), and the
-sign-off command passed the slice (`SIGNOFF PASS vf_slice`, slice run 7) and,
-run again with `--record` on the same layout, the top (`SIGNOFF PASS
-vf_top`, top run 6). Flat timing of both levels, the scan shift and reset
-simulations and all six targets of the project's own scripts passed. The RTL
-is frozen at commit 973422f. `signoff/pending` is empty, and the points still
-open (the late change and the wording of one interface rule) are in section
-14 of `doc/specification.rst`.
+**Status: not signed off since the clock-tree and arbiter changes.** The
+last build that passed the sign-off command at both levels is the
+clean-checkout build of commit e16f93f (slice run 7, top run 6), with the
+figures in the table below. Since then the top's clock trees are balanced
+leaf by leaf and on the global routes, the arbiter no longer bypasses its
+queue for the south slices, and `make signoff` compares each run with
+`runs/signoff.csv` instead of rewriting it. The slice of a clean build of
+commit 5fba67f (build A) passed the sign-off command and its figures were
+recorded; the top of that build and the repeat build B were stopped before
+they finished. The late change of specification section 13
+is specified, reviewed, modelled, and verified in simulation on its patched
+RTL at both levels; its ECO on the routed slice has run through placement,
+and neither changed level is signed off. Release 1.0 is not made.
 
-![Routed top: the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
+![Routed top of top run 6: the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran at. Figures at
-commit e16f93f come from the clean-checkout run of `make signoff` (slice run
-7, top run 6). The run table is `runs/index.rst`, and the sign-off runs are
-recorded in `runs/signoff.rst`. Figures of the sign-off command come from extracted
+Each figure names the run that made it and the commit it ran at. The run
+table is `runs/index.rst`, and the sign-off runs are recorded in
+`runs/signoff.rst`. Figures of the sign-off command come from extracted
 parasitics; the SRAM macro has a typical timing view only, so paths through
-it are estimates at the slow and fast corners.
+it are estimates at the slow and fast corners. Build A is the clean build of
+commit 5fba67f; its top has not been built, so top figures are still those
+of top run 6 (commit e16f93f), which had the arbiter bypass and the
+unbalanced trees.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +48.6 ps, top +53.0 ps | `runs/signoff.rst`, section 1 | e16f93f |
-| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +7.2 ps, top +5.2 ps | `runs/signoff.rst`, section 1 | e16f93f |
-| Flat timing, both levels | no negative slack | func SS +58.1 ps setup, +17.0 ps hold; FF hold +2.5 ps in both modes | `runs/signoff.rst`, section 1 | e16f93f |
-| Throughput, even mix | at least 2.6 op/cycle | 2.6401 | sign-off bench `+test=workload` | e16f93f |
-| Uncontended latency | at most 11 cycles | 8 | sign-off bench `+test=latency` | e16f93f |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +62.3 ps; top +53.0 ps | slice: build A; top: top run 6 | 5fba67f; e16f93f |
+| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +9.0 ps; top +5.2 ps | slice: build A; top: top run 6 | 5fba67f; e16f93f |
+| Flat timing, both levels | no negative slack | func SS +58.1 ps setup, +17.0 ps hold; FF hold +2.5 ps in both modes | slice run 7 with top run 6 | e16f93f |
+| Port budgets, each side of every slice pin group | within its share | three groups over their share in slice run 7 with top run 6; not yet measured on build A | `make flat-timing` | e16f93f |
+| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 88.9 ps, slice offset -31.7 ps in top run 6 (fails); not yet measured on build A | `scripts/check_targets.py` | e16f93f |
+| Throughput, even mix | at least 2.6 op/cycle | 2.6401 at the bench's seed; 2.6151 to 2.6281 over ten seeds at ten times the window | sign-off bench `+test=workload`, build A; `runs/workload_seeds.rst` | 5fba67f; 8e053f3 |
+| Uncontended latency | at most 11 cycles | 9 | sign-off bench `+test=latency`, build A | 5fba67f |
 | Slice utilization | 54% at start | 53.996% (69.012 x 176.04 um) | `scripts/check_targets.py` on the slice floorplan | e16f93f |
+| Die area goal | slice 12,150 um2, top 60,450 um2 | slice 12,149 um2; top 60,444 um2 | sign-off `goals` | 5fba67f; 084157c |
 | Plain channel between slices | at most 12 um | 11.928 um | `scripts/check_targets.py` on the routed top | e16f93f |
-| SLVT share per level | at most 25% | slice 3.8%, top 4.0% | `scripts/check_targets.py` | e16f93f |
+| SLVT share per level | at most 25% | slice 11.4%, top 10.0% after synthesis | `scripts/slvt_share.py` in `make check` | ed46836 |
 | M6 tracks left to the top | one third | 34.4% (15 bands) | `scripts/check_floorplan.py` | 62da7b6 |
-| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.270% VDD, 0.265% VSS; top 1.787% VDD, 1.816% VSS at the assumed bumps; summed 2.06% and 2.08% | sign-off `ir`, `scripts/check_targets.py` | e16f93f |
-| Cells | slice 44,000, top 28,000 (limits) | slice 20,748, top 15,715 (synthesis) | sign-off `size` | e16f93f |
-| Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` | e16f93f |
-| Mutants | 85% of 30, 70% of 20 | slice 29 of 30 and 19 of 20; top 30 of 30 and 18 of 20 | sign-off `mutants` | e16f93f |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | slice PASS; top PASS with `--record` (0 router markers, 0 DRC markers judged on the sampled windows) | `runs/signoff.rst`, section 1 | e16f93f |
+| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.270% VDD, 0.298% VSS; top 1.787% VDD, 1.816% VSS at the assumed bumps | sign-off `ir`, build A; top run 6 | 5fba67f; e16f93f |
+| Cells | slice 44,000, top 28,000 (limits) | slice 20,748, top 15,715 (synthesis) | sign-off `size` | 5fba67f; e16f93f |
+| Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` | 5fba67f |
+| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91) | sign-off `mutants`, build A | 5fba67f |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS | slice PASS with `--record` (build A, 0 DRC markers judged); top PASS in top run 6 | `runs/signoff.rst` | 5fba67f; e16f93f |
+| Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation) | ECO bench `+test=workload_at_cap` | f9c782f |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` from it counts as signed off. The flow uses Yosys (with
 `read_slang`), OpenROAD and OpenSTA, KLayout, Verilator, Icarus Verilog,
-Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `make model` needs the Debian package `rumur`.
+Python 3 with pytest, `patch` and `rsync`, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
+`rumur`.
 
 ## Use
 
 The test command is `make check`. It runs the lock comparison, the reference
 model's tests, the testbench, mutants and coverage of both levels through
-`signoff`, the trace replay through the reference model, the proof of the
-reset bypass in test mode, the slice flow through global placement with the
-floorplan check, the SLVT share, and early sign-off of both levels. CI runs it
-through `.ci/run`; a clean clone of commit 0875a72 passed it in 10 min 45 s at
-four threads.
+`signoff`, the same for the late change's patched sources, the trace replay
+through the reference model, the proof of the reset bypass in test mode, the
+slice flow through global placement with the floorplan check, the SLVT share,
+and early sign-off of both levels. CI runs it through `.ci/run`.
 
 | Command | Result |
 | --- | --- |
 | `make vf_slice-dplace`, `make vf_top-dplace` | a level through detailed placement, in `build/LEVEL/` |
 | `make vf_slice-image`, `make vf_top-image` | pictures of the placed levels |
-| `make model` | the two protocol models (outside CI, about a minute) |
+| `make model` | the three protocol models (outside CI, about three minutes) |
 | `make dft` | scan shift and four-state reset simulations of both levels |
-| `make flat-timing` | flat timing of both levels in every mode at SS and FF |
-| `make vf_slice-route`, `make vf_top-route` | clock tree, global and detailed route of a level |
+| `make flat-timing` | flat timing of both levels in every mode at SS and FF, and the port budget table |
+| `make vf_slice-route`, `make vf_top-route` | clock tree, balance on the global routes, global and detailed route of a level |
 | `make vf_slice-eco`, `make vf_top-eco` | the routed level extracted, and where it misses setup, slew or 5 ps of hold, repaired and routed again (`5_4_eco.odb`) |
 | `make vf_slice-swap`, `make vf_top-swap` | paths still under 5 ps of hold given slower cell flavours, with no wire changed (`5_5_swap.odb`) |
 | `make vf_slice-fill`, `make vf_top-fill` | fill and supplies of the routed level (`6_final.odb`) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
-| `make signoff` | both levels to GDS, the sign-off command on each with `--record`, and the project's own scripts (about three hours at eight threads from an empty build folder, outside CI) |
-| `make check-targets` | channel width, summed drop of both levels, utilization and SLVT share |
+| `make signoff` | both levels to GDS, the sign-off command on each, compared with `runs/signoff.csv`, and the project's own scripts (about four hours at eight threads from an empty build folder, outside CI) |
+| `make record` | the sign-off command on both levels with `--record`, after a deliberate change of the figures, whose commit gives the reason |
+| `make check-targets` | channel width, summed drop, utilization, SLVT share and the clock targets of both levels |
+| `make eco-src` | the late change's patches in `eco/` applied to a copy of the sources in `build/eco/src` |
+| `make vf_slice_eco` | the late change as an ECO on the routed slice, in `build/vf_slice_eco/` |
 
-`THREADS` sets the thread count of the flow (default 8). A stage runs again
-only when the content of its inputs changes.
+`THREADS` sets the thread count of the flow. It is pinned at 8, the count
+at which two builds of one commit were compared, and a stage runs again only
+when the content of its inputs changes.
 
 ## Contents
 
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog of both levels, with the SRAM, clock-gate and synchronizer wrappers |
+| `eco/` | the late change as patches of the RTL, the testbench, the reference models and the cases |
 | `sim/` | simulation model of the SRAM macro |
 | `tb/`, `tests/` | self-checking testbench, directed cases, DFT benches, trace replay |
 | `model/` | Python reference model |
-| `formal/` | Murphi models of line order and of the slice pipeline |
+| `formal/` | Murphi models of line order, of the slice pipeline and of the late change |
 | `constraints/` | SDC of each level in `func` and `shift` |
-| `flow/` | synthesis, scan, floorplan, power grid, placement and later stages |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, later stages and the slice ECO |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
