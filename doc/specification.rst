@@ -1280,6 +1280,25 @@ slice of run 7 leaves about 4,900 um2 of its core free of cells and macros
 with the SRAM read path, whose budget section 11 gives, and setup in RD is
 checked by ``signoff`` on the ECO'd slice.
 
+The ECO's own targets are goals of its sign-off configuration, as the
+following table gives. The patch copies the changed registers' cones with
+2,896 cells, and repair after placement and route may add a quarter more, as
+the frozen slice grew by about 30% from synthesis to its final database
+(20,752 cells to 27,108 instances, taps and clock tree included). The change
+connects about 4,300 nets (its 2,896 new cells' outputs and the 1,385 frozen
+nets whose pins it changes), and the detailed router moves neighbouring wires
+to make room, for which 40% more is allowed. No frozen cell moves.
+
+.. table:: ECO targets
+
+   ================  ==========  ==========================================
+   Figure            Target      Derived from
+   ================  ==========  ==========================================
+   cells added       3,700       cones of the patch and a quarter for repair
+   nets rerouted     6,000       nets of the change and 40% for neighbours
+   cells moved       0           frozen placement
+   ================  ==========  ==========================================
+
 The line order and slice pipeline models are left as they are. A third
 Murphi model, ``formal/late_change.m``, runs one slice cycle by cycle with
 its pending bits, update flags, entry freeing, cap and overflow counts, hold
@@ -1327,6 +1346,12 @@ twelve runs, so the new runs share entries with the frozen ones, for example
        traffic to the same slice throughout, STATUS bit 2 read, then a new
        release that must be kept and a LOOKUP_VICTIM of another untracked
        line that must return REINSERT
+   * - cap window
+     - releases at 15 to 18 pending with up to three opcode 7s in flight,
+       each either kept or counted as overflow at 16 and 17 as the
+       Tacora-VF interface, section 11.1, allows, the model following the
+       outcome that STATUS bit 2 shows, then victim lookups of the released
+       line and of an untracked line
    * - sender order
      - opcode 7 of a line accepted on channel 3 one cycle ahead of its
        RELEASE_DIRTY on channel 0, the line still pending afterwards and the
@@ -1336,7 +1361,9 @@ twelve runs, so the new runs share entries with the frozen ones, for example
        at ``req*_ready`` 0 across the drain of the writeback queue, the hold
        released by the procedure with STATUS bit 1 read before and after,
        a ``clk`` reset after a release and a ``ring_rst_n`` reset after an
-       arm
+       arm, and in each slice a ``clk`` reset 0.4 to 1.6 ns after an arm's
+       packet has passed the node, after which a release without a new arm
+       must not act
    * - release procedure
      - counters read in the wrong order while one slice's decisions are
        stalled, which the bench's procedure check must report, and a kept
