@@ -202,11 +202,17 @@ check-early-placed: $(BUILD_ROOT)/vf_slice/4_scan.odb $(BUILD_ROOT)/vf_top/1_sca
 
 # Scan shift through every chain, and four-state reset simulation in Icarus.
 # DFT_STAGE names the netlist or database of both levels that is checked.
+# DFT_SLICE and DFT_TOP name the build folders of the checked netlists, so
+# that the changed design is checked with DFT_SLICE=build/vf_slice_eco and
+# DFT_TOP=build/vf_top_eco/vf_top. The top's chains and synthesis are the
+# frozen top's, which the change keeps.
 DFT_STAGE    ?= 5_dplace.odb
-DFT_BUILD     = $(BUILD_ROOT)/dft
-SLICE_DFT     = $(BUILD_ROOT)/vf_slice/$(DFT_STAGE)
-TOP_DFT       = $(BUILD_ROOT)/vf_top/$(DFT_STAGE)
-SLICE_CHAINS  = $(BUILD_ROOT)/vf_slice/4_scan.chains
+DFT_SLICE    ?= $(BUILD_ROOT)/vf_slice
+DFT_TOP      ?= $(BUILD_ROOT)/vf_top
+DFT_BUILD    ?= $(BUILD_ROOT)/dft
+SLICE_DFT     = $(DFT_SLICE)/$(DFT_STAGE)
+TOP_DFT       = $(DFT_TOP)/$(DFT_STAGE)
+SLICE_CHAINS  = $(DFT_SLICE)/4_scan.chains
 TOP_CHAINS    = $(BUILD_ROOT)/vf_top/4_scan.chains
 DFT_NAME      = $(basename $(DFT_STAGE))
 
@@ -220,64 +226,92 @@ vf_top-scan_shift: $(TOP_DFT) $(TOP_CHAINS) $(SLICE_DFT) $(SLICE_CHAINS)
 	$(PYTHON) scripts/scan_shift.py $(TOP_DFT) $(TOP_CHAINS) --block-netlist $(SLICE_DFT) \
 	  --block-chains $(SLICE_CHAINS) --work $(DFT_BUILD)/scan/vf_top_$(DFT_NAME)
 
-vf_slice-reset_sim: $(BUILD_ROOT)/vf_slice/1_synth.v $(SLICE_DFT)
-	$(PYTHON) scripts/reset_sim.py $(BUILD_ROOT)/vf_slice/1_synth.v --work $(DFT_BUILD)/reset/vf_slice_1_synth
+vf_slice-reset_sim: $(DFT_SLICE)/1_synth.v $(SLICE_DFT)
+	$(PYTHON) scripts/reset_sim.py $(DFT_SLICE)/1_synth.v --work $(DFT_BUILD)/reset/vf_slice_1_synth
 	$(PYTHON) scripts/reset_sim.py $(SLICE_DFT) --work $(DFT_BUILD)/reset/vf_slice_$(DFT_NAME)
 
-vf_top-reset_sim: $(BUILD_ROOT)/vf_top/1_synth.v $(BUILD_ROOT)/vf_slice/1_synth.v $(TOP_DFT) $(SLICE_DFT)
-	$(PYTHON) scripts/reset_sim.py $(BUILD_ROOT)/vf_top/1_synth.v --block-netlist $(BUILD_ROOT)/vf_slice/1_synth.v \
+vf_top-reset_sim: $(BUILD_ROOT)/vf_top/1_synth.v $(DFT_SLICE)/1_synth.v $(TOP_DFT) $(SLICE_DFT)
+	$(PYTHON) scripts/reset_sim.py $(BUILD_ROOT)/vf_top/1_synth.v --block-netlist $(DFT_SLICE)/1_synth.v \
 	  --work $(DFT_BUILD)/reset/vf_top_1_synth
 	$(PYTHON) scripts/reset_sim.py $(TOP_DFT) --block-netlist $(SLICE_DFT) --work $(DFT_BUILD)/reset/vf_top_$(DFT_NAME)
 
 # Flat timing of both levels, one session for each mode and corner. The runs
 # go one after another, since each writes the netlists it reads. The budget
 # table of the integration notes is written from their logs.
-FLAT_RUN ?= the build in $(BUILD_ROOT)
-.PHONY: flat-timing
+# FLAT_SLICE, FLAT_TOP and FLAT_DIR choose the levels, as flat-timing-eco does
+# for the changed design.
+FLAT_RUN   ?= the build in $(BUILD_ROOT)
+FLAT_SLICE ?= $(BUILD_ROOT)/vf_slice
+FLAT_TOP   ?= $(BUILD_ROOT)/vf_top
+FLAT_DIR   ?= $(BUILD_ROOT)/flat
+.PHONY: flat-timing flat-timing-eco
 flat-timing:
-	@mkdir -p $(BUILD_ROOT)/flat/logs
+	@mkdir -p $(FLAT_DIR)/logs
 	@for run in func.slow func.fast shift.slow shift.fast; do \
-	  MODE=$${run%.*} CORNER=$${run#*.} THREADS=4 SLICE_BUILD=$(BUILD_ROOT)/vf_slice \
-	    TOP_BUILD=$(BUILD_ROOT)/vf_top FLAT_BUILD=$(BUILD_ROOT)/flat \
-	    sta -no_init -exit scripts/flat_timing.tcl > $(BUILD_ROOT)/flat/logs/$$run.log 2>&1 \
-	    || { tail -n 20 $(BUILD_ROOT)/flat/logs/$$run.log; exit 1; }; \
-	  grep '^VERDICT' $(BUILD_ROOT)/flat/logs/$$run.log; \
+	  MODE=$${run%.*} CORNER=$${run#*.} THREADS=4 SLICE_BUILD=$(FLAT_SLICE) \
+	    TOP_BUILD=$(FLAT_TOP) FLAT_BUILD=$(FLAT_DIR) \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$$run.log 2>&1 \
+	    || { tail -n 20 $(FLAT_DIR)/logs/$$run.log; exit 1; }; \
+	  grep '^VERDICT' $(FLAT_DIR)/logs/$$run.log; \
 	done
-	$(PYTHON) scripts/budget_table.py $(BUILD_ROOT)/flat/logs --run "$(FLAT_RUN)" \
-	  --output $(BUILD_ROOT)/flat/budget_table.rst
+	$(PYTHON) scripts/budget_table.py $(FLAT_DIR)/logs --run "$(FLAT_RUN)" \
+	  --output $(FLAT_DIR)/budget_table.rst
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_SLICE=$(BUILD_ROOT)/vf_slice_eco FLAT_TOP=$(BUILD_ROOT)/vf_top_eco/vf_top \
+	  FLAT_DIR=$(BUILD_ROOT)/flat_eco
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, the sign-off command on each, then the project's own
-# scripts on the final netlists. It takes hours and runs outside CI. Each
-# sign-off run compares its figures with runs/signoff.csv.
+# Both levels to GDS, the late change on the slice and the top with it, the
+# sign-off command on all four, then the project's own scripts on the final
+# netlists of the frozen and the changed design. It takes hours and runs
+# outside CI. Each sign-off run compares its figures with runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff_runs
+ECO_DFT     := DFT_SLICE=$(BUILD_ROOT)/vf_slice_eco DFT_TOP=$(BUILD_ROOT)/vf_top_eco/vf_top \
+               DFT_BUILD=$(BUILD_ROOT)/dft_eco
 
 # Every step runs even when one before it fails, and the target fails if any
-# of them did
-.PHONY: signoff check-targets
+# of them did. A release passes SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff check-targets check-targets-eco
 signoff: vf_slice-views vf_top-views
 	@status=0; \
-	signoff run signoff/vf_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vf_slice || status=1; \
-	signoff run signoff/vf_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vf_top || status=1; \
+	{ $(MAKE) vf_slice_eco && $(MAKE) vf_top_eco-views && $(MAKE) views; } || status=1; \
+	for config in vf_slice vf_top vf_slice_eco vf_top_eco; do \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config \
+	    || status=1; \
+	done; \
 	$(MAKE) dft DFT_STAGE=6_final.v || status=1; \
+	$(MAKE) dft DFT_STAGE=6_final.v $(ECO_DFT) || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing-eco || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) check-targets-eco || status=1; \
 	exit $$status
 
 # A new record of the figures, written only after a deliberate change of
 # them, whose commit gives the reason
 .PHONY: record
+RECORD ?= vf_slice vf_top vf_slice_eco vf_top_eco
 record: vf_slice-views vf_top-views
-	signoff run signoff/vf_slice.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vf_slice
-	signoff run signoff/vf_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vf_top
+	@$(if $(filter %_eco,$(RECORD)),$(MAKE) vf_slice_eco && $(MAKE) vf_top_eco-views)
+	@for config in $(RECORD); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/$$config || exit 1; \
+	done
 
 # Channel width, summed drop of both levels, utilization and SLVT share
 check-targets:
 	$(PYTHON) scripts/check_targets.py $(BUILD_ROOT)/vf_top/6_final.odb \
 	  $(SIGNOFF_OUT)/vf_slice $(SIGNOFF_OUT)/vf_top
+
+check-targets-eco:
+	$(PYTHON) scripts/check_targets.py $(BUILD_ROOT)/vf_top_eco/vf_top/6_final.odb \
+	  $(SIGNOFF_OUT)/vf_slice_eco $(SIGNOFF_OUT)/vf_top_eco \
+	  --slice-floorplan $(BUILD_ROOT)/vf_slice/2_floorplan.odb \
+	  --flat-log $(BUILD_ROOT)/flat_eco/logs/func.slow.log
 
 # ----------------------------------------------------------------------------
 # Late change

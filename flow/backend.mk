@@ -156,20 +156,21 @@ vf_slice-views: $(SLICE_VIEWS)
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Every view of both levels, collected in one folder for each level
-HANDOFF := $(BUILD_ROOT)/handoff
+# Every view of both frozen levels, collected in one folder for each level.
+# The hand-off of the changed design is 'make views' (flow/eco.mk).
+FROZEN_HANDOFF := $(BUILD_ROOT)/handoff_frozen
 
-.PHONY: views
-views: vf_slice-views vf_top-views
+.PHONY: frozen-views
+frozen-views: vf_slice-views vf_top-views
 	@for level in vf_slice vf_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
+	  mkdir -p $(FROZEN_HANDOFF)/$$level; \
 	  cp $(BUILD_ROOT)/$$level/6_final.gds $(BUILD_ROOT)/$$level/6_final.v \
 	     $(BUILD_ROOT)/$$level/6_final.def $(BUILD_ROOT)/$$level/6_final.slow.spef \
 	     $(BUILD_ROOT)/$$level/6_final.fast.spef constraints/$$level.func.sdc \
-	     constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	     constraints/$$level.shift.sdc $(FROZEN_HANDOFF)/$$level/; \
 	done
-	@cp $(SLICE_VIEWS) $(HANDOFF)/vf_slice/
-	@ls -l $(HANDOFF)/*
+	@cp $(SLICE_VIEWS) $(FROZEN_HANDOFF)/vf_slice/
+	@ls -l $(FROZEN_HANDOFF)/*
 
 # Pictures of the routed levels
 $(BUILD_ROOT)/vf_slice/reports/6_final.png: $(BUILD_ROOT)/vf_slice/6_final.odb flow/layout_image.py

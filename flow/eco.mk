@@ -61,3 +61,64 @@ vf_slice_eco-check: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/1_synth.v
 	python3 flow/eco_cones.py --check --frozen $(ECO_BUILD)/6_final.v --new $(ECO_BUILD)/1_synth.v \
 	  --liberty $(ECO_BUILD)/liberty/*.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_CELL).lib \
 	  --inserted 'scan_out*' --work $(ECO_BUILD)/check
+
+# ----------------------------------------------------------------------------
+# Top with the changed slice
+# ----------------------------------------------------------------------------
+
+# The top is kept as signed off and timed with the changed slice's views.
+# Its build folder sits beside a link named vf_slice to the changed slice,
+# where the top's scripts look for the slice's views and GDS.
+TOP_ECO_LEVEL := vf_top_eco/vf_top
+TOP_ECO_BUILD := $(BUILD_ROOT)/$(TOP_ECO_LEVEL)
+FROZEN_TOP    := $(BUILD_ROOT)/vf_top
+
+$(BUILD_ROOT)/vf_top_eco/vf_slice:
+	@mkdir -p $(BUILD_ROOT)/vf_top_eco
+	@ln -sfn ../$(ECO_LEVEL) $@
+
+$(TOP_ECO_BUILD)/hash/retime: | $(BUILD_ROOT)/vf_top_eco/vf_slice
+
+$(eval $(call backend_stage,$(TOP_ECO_LEVEL),retime,6_final.odb,$(ECO_VIEWS) $(FROZEN)/vf_slice.lef $(FROZEN_TOP)/6_final.odb $(FROZEN_TOP)/6_final.v constraints/vf_top.func.sdc flow/load.tcl flow/eco_top.tcl flow/stage_report.tcl,LEVEL=vf_top FROZEN=$(FROZEN_TOP) $(OPENROAD) flow/eco_top.tcl,$(BACKEND_SETTINGS) $(vf_top_SETTINGS)))
+$(eval $(call backend_stage,$(TOP_ECO_LEVEL),final,6_final.v,$(TOP_ECO_BUILD)/6_final.odb constraints/vf_top.func.sdc $(FINAL_TCL),LEVEL=vf_top $(OPENROAD) flow/final.tcl,$(BACKEND_SETTINGS) $(vf_top_SETTINGS)))
+$(eval $(call backend_stage,$(TOP_ECO_LEVEL),gds,6_final.gds,$(TOP_ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds flow/gds.py,LEVEL=vf_top $$$$PYTHON_EXE flow/gds.py vf_top,VT_FLAVORS MACRO_CELL))
+
+.PHONY: vf_top_eco-views
+vf_top_eco-views: $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_BUILD)/6_final.v
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The changed slice and the top, each with its GDS, abstract, timing views at
+# SS, TT and FF, netlist, SPEF and the SDC of each mode, under build/handoff
+HANDOFF     := $(BUILD_ROOT)/handoff
+HANDOFF_TCL := flow/load.tcl flow/handoff.tcl
+TOP_HANDOFF_INPUTS := $(TOP_ECO_BUILD)/6_final.odb $(TOP_ECO_BUILD)/6_final.v $(ECO_VIEWS) \
+                      constraints/vf_top.func.sdc $(HANDOFF_TCL)
+
+$(eval $(call backend_stage,$(TOP_ECO_LEVEL),handoff_lef,vf_top.lef,$(TOP_ECO_BUILD)/6_final.odb $(HANDOFF_TCL),LEVEL=vf_top VIEW=lef $(OPENROAD) flow/handoff.tcl,))
+$(foreach corner,slow typical fast,$(eval $(call backend_stage,$(TOP_ECO_LEVEL),handoff_$(corner),vf_top.$(corner).lib,$(TOP_HANDOFF_INPUTS),LEVEL=vf_top VIEW=lib CORNER=$(corner) $(OPENROAD) flow/handoff.tcl,PLATFORM_DIR VT_FLAVORS)))
+$(foreach mode,func shift,$(eval $(call backend_stage,$(TOP_ECO_LEVEL),handoff_$(mode),handoff.$(mode).sdc,$(TOP_HANDOFF_INPUTS) constraints/vf_top.$(mode).sdc,LEVEL=vf_top VIEW=sdc MODE=$(mode) $(OPENROAD) flow/handoff.tcl,PLATFORM_DIR VT_FLAVORS)))
+$(foreach mode,func shift,$(eval $(call backend_stage,$(ECO_LEVEL),handoff_$(mode),handoff.$(mode).sdc,$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.v constraints/vf_slice.$(mode).sdc $(HANDOFF_TCL),LEVEL=vf_slice VIEW=sdc MODE=$(mode) $(OPENROAD) flow/handoff.tcl,PLATFORM_DIR VT_FLAVORS MACRO_CELL)))
+
+SLICE_HANDOFF := $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.slow.spef $(ECO_VIEWS) \
+                 $(ECO_BUILD)/handoff.func.sdc $(ECO_BUILD)/handoff.shift.sdc
+TOP_HANDOFF   := $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_BUILD)/6_final.v $(TOP_ECO_BUILD)/6_final.slow.spef \
+                 $(TOP_ECO_BUILD)/vf_top.lef $(foreach corner,slow typical fast,$(TOP_ECO_BUILD)/vf_top.$(corner).lib) \
+                 $(TOP_ECO_BUILD)/handoff.func.sdc $(TOP_ECO_BUILD)/handoff.shift.sdc
+
+# The kit's extraction rules have one corner, so one SPEF serves SS and FF
+.PHONY: views
+views: $(SLICE_HANDOFF) $(TOP_HANDOFF)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/vf_slice $(HANDOFF)/vf_top
+	@for level in vf_slice vf_top; do \
+	  if [ $$level = vf_slice ]; then from=$(ECO_BUILD); else from=$(TOP_ECO_BUILD); fi; \
+	  cp $$from/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$from/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$from/6_final.slow.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$from/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
+	  for corner in slow typical fast; do cp $$from/$$level.$$corner.lib $(HANDOFF)/$$level/; done; \
+	  for mode in func shift; do cp $$from/handoff.$$mode.sdc $(HANDOFF)/$$level/$$level.$$mode.sdc; done; \
+	done
+	@ls -l $(HANDOFF)/*

@@ -1,0 +1,67 @@
+# ============================================================================
+# eco_top.tcl    Signed-off top timed with the changed slice's views
+# ============================================================================
+
+set level  $::env(LEVEL)
+set build  $::env(BUILD)
+set frozen $::env(FROZEN)
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+
+# The top's database holds the frozen slice's abstract. The change keeps the
+# slice's outline, pins and obstructions, so the new abstract must be the
+# same file, or the top's layout would no longer match the slice.
+set slice_views [file dirname $build]/vf_slice
+set frozen_views [file dirname $frozen]/vf_slice
+if {[exec cat $frozen_views/vf_slice.lef] ne [exec cat $slice_views/vf_slice.lef]} {
+  error "eco_top: the changed slice's abstract differs from the frozen one"
+}
+
+# ----------------------------------------------------------------------------
+# Timing with the new views
+# ----------------------------------------------------------------------------
+
+# The top's cells and wires are those of the signed-off top, so its
+# extracted parasitics stand
+read_db $frozen/6_final.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+read_spef -corner slow $frozen/6_final.slow.spef
+read_spef -corner fast $frozen/6_final.fast.spef
+
+set stage eco_1_retime
+source flow/stage_report.tcl
+report_checks -corner slow -path_delay max -group_path_count 3 -digits 1 > $reports/eco_1_retime.setup.txt
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 > $reports/eco_1_retime.hold.txt
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+# A miss would need a repair of the top, which is a change of its own with
+# its reason, so the stage stops instead of editing the layout
+set misses {}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    set slack [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+    if {$slack < 0} {
+      lappend misses [format "%s %s slack %.1f ps" $corner $side $slack]
+    }
+  }
+}
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  lappend misses "slew or capacitance violations"
+}
+if {[llength $misses]} {
+  error "eco_top: the top needs repair with the changed slice: [join $misses {, }]"
+}
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+puts "eco_top: the signed-off top meets timing with the changed slice and is kept as it is"
