@@ -66,14 +66,17 @@ def main():
     rows = read_log(args.flat_logs / "func.slow.log", "func")
     rows += read_log(args.flat_logs / "shift.slow.log", "shift")
 
-    # Worst of the four slice instances for each group
+    # Worst of the slice instances for each group. A group can be timed
+    # differently in one instance, such as slice 0's scan inputs, which come
+    # from the top's ports, so the instances of each kind make a row.
     groups = {}
+    instances = sorted({row["slice"] for row in rows})
     for row in rows:
-        key = (row["mode"], row["group"], row["dir"])
+        key = (row["mode"], row["group"], row["dir"], row["kind"])
         entry = groups.setdefault(key, {"kind": row["kind"], "top": None, "slice": None,
-                                        "top_share": None, "slice_share": None, "over": []})
-        if row["kind"] != entry["kind"]:
-            fail(f"{key} is timed differently in different slices")
+                                        "top_share": None, "slice_share": None, "over": [],
+                                        "slices": []})
+        entry["slices"].append(row["slice"])
         if row["kind"] != "share":
             continue
         entry["top"] = max(entry["top"] or -1e9, float(row["top"]))
@@ -93,16 +96,18 @@ def main():
     for title in ("Mode", "Pin group", "Dir", "Clock", "Top share (ps)", "Slice share (ps)",
                   "Worst top side (ps)", "Worst slice side (ps)", "Result"):
         out.append(("   * - " if title == "Mode" else "     - ") + title)
-    for (mode, group, direction), entry in sorted(groups.items()):
-        if entry["kind"] == "share":
+    for (mode, group, direction, kind), entry in sorted(groups.items()):
+        if kind == "share":
             cells = [f"{entry['top_share']:.0f}", f"{entry['slice_share']:.0f}",
                      f"{entry['top']:.1f}", f"{entry['slice']:.1f}",
                      "; ".join(entry["over"]) or "within"]
             over += len(entry["over"])
-        elif entry["kind"] == "bounded":
+        elif kind == "bounded":
             cells = ["none", "none", "none", "none", "set_max_delay, no share"]
         else:
             cells = ["none", "none", "none", "none", "untimed"]
+        if sorted(entry["slices"]) != instances:
+            cells[-1] += " (" + ", ".join(sorted(entry["slices"])) + ")"
         out.append(f"   * - {mode}")
         for cell in [f"``{group}``", direction, clock_of(group, mode)] + cells:
             out.append(f"     - {cell}")
