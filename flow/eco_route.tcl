@@ -41,15 +41,24 @@ puts "eco_route: [llength $nets] nets routed again"
 # The router starts from the wires of the other nets and routes those
 # without, though its first pass still works through the whole slice. It
 # can stop on a pin without access point (DRT-1231) on a net that the
-# change did not touch. The nets named in the message, and the nets of the
-# instances named there, then lose their wires too, and the route runs again.
-proc wires_off_named {message} {
+# change did not touch. The error that reaches Tcl names no pin, so each
+# attempt is logged, and the nets of the pins that the log names, and the
+# other nets of their instances, then lose their wires too and the route
+# runs again.
+proc wires_off_named {log} {
   set block [ord::get_db_block]
   set found {}
-  foreach word [regexp -all -inline {[^\s'"()<>,]+} $message] {
-    set names [list $word]
-    if {[string first / $word] > 0} {
-      lappend names [string range $word 0 [expr {[string last / $word] - 1}]]
+  set stream [open $log r]
+  set text [read $stream]
+  close $stream
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    # The database keeps the escaped names of the netlist
+    set names {}
+    foreach word [list $pin [string map {\\ {}} $pin]] {
+      lappend names $word
+      if {[string first / $word] > 0} {
+        lappend names [string range $word 0 [expr {[string last / $word] - 1}]]
+      }
     }
     foreach name $names {
       set net [$block findNet $name]
@@ -77,17 +86,24 @@ proc wires_off_named {message} {
 }
 
 for {set attempt 1} {1} {incr attempt} {
+  set log $reports/eco_3_route.attempt$attempt.log
+  log_begin $log
   set failed [catch {
     detailed_route -output_drc $reports/eco_3_route.drc.rpt -drc_report_iter_step 10 \
       -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
   } message]
+  log_end
   if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![wires_off_named $message]} {
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
-  puts "eco_route: detailed route stopped ($message), nets named there routed again"
+  set count [wires_off_named $log]
+  if {!$count} {
+    error "$message, and $log names no pin whose nets have wires"
+  }
+  puts "eco_route: detailed route stopped ($message), $count nets at the pins named in $log routed again"
 }
 set violations [detailed_route_num_drvs]
 puts "eco_route: $violations violations after detailed route"
