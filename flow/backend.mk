@@ -129,7 +129,7 @@ vf_top_REPAIR_ENV   := CLOCK_LEAF_SPAN=$(TOP_CLOCK_LEAF_SPAN) \
 
 # Scripts that only one level's stages read
 vf_slice_SCRIPTS  :=
-vf_top_SCRIPTS    := flow/slice_clocks.tcl
+vf_top_SCRIPTS    := flow/slice_clocks.tcl flow/clock_stretches.tcl
 
 # $(1) level, $(2) further inputs of the layout
 define backend_stages

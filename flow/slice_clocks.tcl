@@ -119,6 +119,13 @@ proc clock_net {name} {
 }
 
 proc attach_slice_clocks {detached} {
+  # The top's cut leaves are first cut again where a stretch still spans
+  # too far, so that the branches are balanced against the final leaves
+  if {$::env(CLOCK_LEAF_SPAN) > 0} {
+    source flow/clock_stretches.tcl
+    split_long_stretches $::env(CLOCK_LEAF_SPAN)
+  }
+
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
   set width  [$master getWidth]
