@@ -164,8 +164,9 @@ its pad. The following assumptions must hold in the SoC.
 7 Hand-off views
 ================
 
-The Makefile builds the views below for each level from its final
-database, after the late change. These are the views to be delivered. The
+``make views`` builds the views below for the changed slice and the top,
+from their final databases after the late change, under ``build/handoff``.
+These are the views to be delivered. The
 slice views are needed only to read the top's views in full, since the top's
 views contain the slices.
 
@@ -181,13 +182,16 @@ views contain the slices.
      - abstract with outline, pins and obstructions, the slice's with its
        M6 bands left open
    * - Liberty
-     - timing model, one file for each corner
+     - timing model at SS, TT and FF, each written in a session of its own,
+       the top's with the inputs' driving cell left out of every arc
    * - netlist
      - final Verilog netlist, scan-stitched
    * - SPEF
-     - extracted parasitics, one file for each corner
+     - extracted parasitics, one file, since the kit's extraction rules have
+       one corner
    * - SDC
-     - constraints, one file for each mode (``func`` and ``shift``)
+     - constraints of each mode (``func`` and ``shift``) as OpenSTA resolved
+       them, with the sign-off command's helper procedures expanded
 
 With them go the port budgets of both levels (Tacora-VF specification,
 section 8) and the report of flat timing across both levels.
@@ -203,30 +207,63 @@ all four instances, in each mode at SS and FF. At SS it divides the worst
 setup path through each pin group of each slice instance at the pin, counts
 both sides from the mean ``clk`` arrival at every register of the flat
 design, and fails when either side is over its share. ``make flat-timing``
-writes the budget table, with the worst of the four instances for each
-group, as ``build/flat/budget_table.rst`` from the logs of those runs. The table of the current build is not yet written, because its
-top is not yet built (section 9). In the earlier build (slice run 7, top run
-6), every pin group met its path, and three were over their share: the
-``dec_valid`` pins of slices 2 and 3 on the top's side, ``req_valid`` of
-slice 1 on the slice's side, and the scan inputs of slice 0 in ``shift``.
-The arbiter change, the balanced clock trees and the scan input budget of
-the Tacora-VF specification, sections 4.4, 6.1 and 8.2, address them.
+writes the budget table below, with the worst of the four instances for
+each group. Slice 0's scan inputs come from the top's ports, which a
+maximum delay bounds in ``func``, so they have a row of their own.
+
+.. include:: integration_budgets.inc
+
+The following table gives flat timing of build A (commit 5fba67f), whose
+top and slice are the signed-off frozen design.
+
+.. table:: Flat timing of build A
+
+   ======  ======  ==========  =========
+   Mode    Corner  Setup WNS   Hold WNS
+   ======  ======  ==========  =========
+   func    SS      +41.6 ps    +22.0 ps
+   func    FF      +285.8 ps   +9.0 ps
+   shift   SS      +751.4 ps   +22.0 ps
+   shift   FF      +879.6 ps   +9.0 ps
+   ======  ======  ==========  =========
+
+The worst setup path ends at the decision outputs (``u_egress1.read_index``
+to ``dec1_data[18]``), and the worst hold path at FF is a scan path inside
+each slice's replacement state (``u_plru``). The ``clk`` arrival at the flip-flops of each level in ``func`` at
+SS, as flat timing counts it, is given in the following table.
+
+.. table:: Clock arrival at the flip-flops of build A, SS
+
+   ============  =========  =========  ==========
+   Level         Mean       Skew       Clock pin
+   ============  =========  =========  ==========
+   top           466.8 ps   44.6 ps
+   slice 0       447.7 ps   56.5 ps    208.0 ps
+   slice 1       489.9 ps   56.5 ps    250.2 ps
+   slice 2       444.9 ps   56.5 ps    204.1 ps
+   slice 3       465.4 ps   56.5 ps    224.1 ps
+   ============  =========  =========  ==========
+
+The slices' skew is 1.0 ps over the 55.5 ps of the specification, section
+6.1, and slices 0 to 2 are up to 23.1 ps from the top's mean against 15 ps.
+The top balances the slice branches on its global routes, and the extracted
+branches came out 13 to 38 ps faster than estimated there, each by a
+different amount. Both misses stand open with these figures. The SoC's
+clock tree needs only the latency of the Liberty model at the ``clk`` pin.
 
 9 Status
 ========
 
-The slice and the top were signed off once, from one clean build (slice run
-7, top run 6), before the balanced clock trees, the arbiter change of the
-Tacora-VF specification, section 4.4, and the late change. The Tacora-VF
-run index lists the builds since then and how far each has come. Until the
-top with the balanced trees has passed sign-off and flat timing, the views
-of either level are unsigned, and the budget table above is not given for
-them.
-
-The late change (specification, section 13) is specified, reviewed,
+The slice of build A (commit 5fba67f) is signed off. Its top passed every
+check of the sign-off command but the clock pin slew at one register (63.6 ps
+at TT against 60 ps), and is being built again with the tree stage's fix, so
+the top's views are not yet signed off. Flat timing of build A meets every
+path in both modes at SS and FF with every pin group within its share, as
+section 8 gives, and misses the clock targets for the slices' skew and
+offset. The late change (specification, section 13) is specified, reviewed,
 modelled and verified in simulation on its patched RTL at both levels. Its
-ECO on the routed slice is scripted and has not yet been run on the frozen
-final database, so no view of the changed slice exists. The software rule
-of section 4 for the release of the hold applies to the changed design only.
-The power and IR-drop figures in these notes rest on the typical-only SRAM
-model and are estimates.
+ECO on the routed slice has been placed and its route is running, so no
+view of the changed slice exists. The software rule of section 4 for the
+release of the hold applies to the changed design only. The power and
+IR-drop figures in these notes rest on the typical-only SRAM model and are
+estimates.

@@ -389,7 +389,10 @@ and the trees behind the top's clock gates end in leaves of up to 18 sinks.
 At the top, every leaf with more than 10 sinks, or whose sinks span more than
 40 um in half the perimeter of their box, is cut into stretches. Each
 stretch is driven by a copy of the leaf buffer from the same net, so that
-its sinks stay at the depth of the leaf.
+its sinks stay at the depth of the leaf. Stretches of equal sink count can
+still reach a lone sink far from the rest, so a stretch that spans more
+than 40 um is halved at its median along the longer side of its box until
+none does.
 
 The tree builder balances the trees behind clock gates against the free
 tree only coarsely, and global routing slows the long leaves of the gated
@@ -1410,9 +1413,13 @@ The following table gives the points that are still open.
    * - late change
      - The dirty-release change of section 13 is specified, modelled and
        verified in simulation on its patched RTL. Its ECO on the routed
-       slice has run through placement only.
+       slice has run through placement, and its route is running again
+       after a stop on an inaccessible pin.
      - 13
    * - sign-off of the balanced trees
-     - Both levels are being rebuilt with the balanced clock trees and the
-       arbiter change. The run index gives how far each build has come.
+     - The slice of build A is signed off. Its top failed sign-off on one
+       clock pin's slew and is being built again with the stretches halved.
+       In flat timing the slices' skew (56.5 ps) and their offset from the
+       top's mean (up to 23.1 ps) miss the clock targets, and the slice
+       branches are not yet balanced on extracted parasitics.
      - 6.1

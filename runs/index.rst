@@ -192,21 +192,21 @@ it. The following table gives every run so far and names its record.
      - 0 router markers after the ECO stage's pass 7, 0 DRC markers judged
      - 4,379 um2 of cells, SIGNOFF PASS with ``--record``
    * - top build A, commit 5fba67f (``runs/signoff.rst``, section 1)
-     - detailed route, stopped
-     - +23.3 ps slow at global route
+     - sign-off, fails clock pin slew (63.6 ps at one pin, TT)
+     - +45.7 ps sign-off
      - 0.0 ps
-     - +10.0 ps fast at global route
+     - +9.3 ps sign-off
      - 0
-     - not reached
-     - ``clk`` skew 42.8 ps at global route
+     - 0
+     - 3,476.3 um2, ``clk`` skew 42.6 ps
    * - slice build B, commit 5fba67f (``runs/repeatability.rst``, section 3)
-     - ECO stage's route, stopped
+     - ECO stage's route, killed (out of memory), running again
      - not reached
      - not reached
      - -2.9 ps fast before the ECO stage, as build A
      - 0
      - 8,561 after the ECO stage's pass 0, as build A
-     - not compared
+     - same as A up to the route, but 8 bytes of the global route database
    * - slice ECO of the late change on build A (``runs/vf_slice_eco.rst``)
      - ECO placement
      - -41.8 ps slow, placement parasitics
@@ -215,6 +215,22 @@ it. The following table gives every run so far and names its record.
      - not routed
      - not run
      - 2,896 cells added, 175 removed, 0 frozen cells moved
+   * - slice ECO route on build A (``runs/vf_slice_eco.rst``, section 6)
+     - ECO route, stopped in pass 2 on DRT-1231, running again
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 4,246 after pass 1
+     - 4,695 nets routed again
+   * - top build A again from its tree stage, stretches halved (``runs/signoff.rst``, section 1)
+     - clock tree, running
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -230,8 +246,10 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 =============
 
 The late change of the Tacora-VF specification, section 13, has run on the
-routed slice through its ECO placement only. The top of build A, flat timing
-and the clock targets of the balanced trees have not run.
+routed slice through its ECO placement only, and its route is running again.
+The top of build A is being built again from its tree stage, and build B's
+top, the comparison of the tops and the sign-off of the changed design have
+not run.
 The DRC deck of the sign-off command ran on a sample of each die's windows.
 The bench results and the throughput figures are given in the Tacora-VF
 specification, sections 2 and 5.

@@ -82,5 +82,32 @@ section 2 on the first machine: setup +62.3 ps, hold +9.0 ps at FF, 4,379.2
 um2 of cells and 30.63 mW. Only these rounded figures of the first machine's
 run are kept, so this is no comparison of the outputs themselves. Build B ran at a lower priority and had reached the ECO
 stage's route when its run was stopped, with the same first-pass figure as A
-(8,561 markers). Neither the stage-by-stage comparison of the two slices
-nor any comparison of the tops has been run on this machine.
+(8,561 markers).
+
+Build B was resumed later from its stage stamps, with no stage of A or B
+rebuilt. Its slice's ECO stage was killed by the kernel's out-of-memory
+handler in its seventh stubborn-tiles pass, at 13.9 GB, while A's top route,
+A's ECO route of the late change and a sign-off run shared the machine, and
+it has to run again from its start. ``scripts/compare_builds.py`` on the
+slices of A and B gave the following result up to the stage that both have
+(an excerpt of its 43 lines).
+
+.. code-block:: text
+
+   PASS  vf_slice  synth         1_synth.v                    same
+   PASS  vf_slice  dplace        5_dplace.odb                 same
+   PASS  vf_slice  balance       5_1_balance.odb              same
+   FAIL  vf_slice  grt           5_2_grt.odb                  differs
+   PASS  vf_slice  route         5_3_route.odb                same
+
+Every stage from synthesis to the balance is the same, and so are the nine
+stage reports of the tree, global route and route. The global-route
+databases differ in 8 bytes of 29.3 MB (29,335,532 against 29,335,540). A
+dump of both, with every net's global-route guides, non-default rule and
+wire state and every instance's master, place, orientation and status, is
+the same, and the detailed route that starts from them gives databases that
+are the same byte for byte. The difference therefore lies in data that the
+dump does not read and that the route does not use, which was not traced
+further. The machine of section 2 gave the same global-route database in
+both builds. The tops of A and B have not been compared, because B's top has
+not been built.

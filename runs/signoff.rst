@@ -83,14 +83,93 @@ those of slice run 7.
      - 2.6401, 9 cycles
      - 2.6401, 8 cycles
 
-The top of build A had passed its global route (setup +23.3 ps at SS, hold
-+10.0 ps at FF, ``clk`` skew 42.8 ps against 88.9 ps in top run 6) and was in
-detailed route when its run was stopped, so neither the top's sign-off, nor
-flat timing, the budget table, the clock targets of ``make check-targets``
-or the record compared by a second build has run on this build. The mean
-``clk`` insertion of the top at global route, 518.2 ps at SS, is above the
-500 ps of the top's range in the Tacora-VF specification, section 6.1, as
-measured by the stage report, and must be read again by the target script.
+A later run of the sign-off command on the same slice, without
+``--record``, passed again with the record compared (``PASS record 17 of 17
+items passed``, ``SIGNOFF PASS vf_slice: 29 passed``). It was needed because
+a dry run of ``make signoff`` (``make -n``) runs a recipe that calls make
+in full, and so started the sign-off command, which emptied the slice's run
+folder.
+
+The top of build A was routed to its GDS and the sign-off command was run on
+it with ``--record``, since the top's figures change on purpose (balanced
+trees, arbiter change). It failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 63.623 ps (at most 60), route_data[195]$_DFF_P_/CLK; 1 of 4401 pins over
+         fail slew/shift/TT: 63.623 ps (at most 60), route_data[195]$_DFF_P_/CLK; 1 of 4401 pins over
+   PASS  mutants      2 of 2 items passed
+         note: survivor 96 (control): rtl/vf_sync.sv:16
+         note: survivor 101 (control): rtl/vf_snapshot_xfer.sv:35
+   SIGNOFF FAIL vf_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures that the command wrote to the record are not committed, since
+the run failed. The pin is a register of the router's slice 3 data gate,
+whose tree the tree stage cut into stretches of equal sink count. One
+stretch held four sinks within 11 um of each other and a fifth 84 um away,
+where the clock reached 68.8 ps of slew at SS and 63.6 ps at TT. The stretch
+was formed in the tree stage and kept to the final database. The tree
+stage now halves every stretch that still spans more than 40 um, and the
+top is built again from its tree stage. Every other check passed, with the
+following figures against those of top run 6.
+
+.. list-table:: Top sign-off figures, build A and top run 6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Build A (5fba67f)
+     - Top run 6 (e16f93f)
+   * - Setup slack, ``func`` SS
+     - +45.7 ps
+     - +53.0 ps
+   * - Hold slack, worst of both modes and all corners
+     - +9.3 ps at FF
+     - +5.2 ps at FF
+   * - ``clk`` port registers from the mean, SS (limit 55.6 ps)
+     - 14.8 ps
+     - 32.0 ps
+   * - Clock pin slew, TT (limit 60 ps)
+     - 63.6 ps at one pin (fails)
+     - 38.3 ps
+   * - Static drop, worst rail (limit 2.5%)
+     - 1.99% (VSS)
+     - 1.82% (VSS)
+   * - Power on the workload run, TT
+     - 130.67 mW
+     - 126.69 mW
+   * - Cell area, wire length
+     - 3,476.3 um2, 203,537 um
+     - 3,354.8 um2, 199,044 um
+   * - Mutants caught
+     - 30 of 30, 18 of 20 (survivors 96 and 101)
+     - 30 of 30, 18 of 20 (survivors 96 and 101)
+
+Flat timing of build A's slice and top (``make flat-timing``) passed in both
+modes at SS and FF: setup +41.6 ps and hold +22.0 ps in ``func`` at SS, hold
++9.0 ps at FF in both modes. Every pin group is within its share on both
+sides (Tacora-VF integration notes, section 8). ``make dft DFT_STAGE=6_final.v``
+passed the scan shift of all chains at both levels and the four-state reset
+simulations. ``make check-targets`` failed two of its ten targets:
+
+.. code-block:: text
+
+   FAIL  clk skew             56.5 ps (u_slice0)       at most 55.5 ps a level
+   FAIL  slice clk offset     +23.1 ps (u_slice1)      within 15 ps of the top
+   PASS  top clk insertion    466.8 ps                 330 to 500 ps
+   PASS  slice clk insertion  239.7 to 241.3 ps        150 to 440 ps
+   FAIL  2 of 10 targets
+
+The slice's own skew is 56.5 ps in its final report too, 1.0 ps over, and
+the slice is the frozen start of the late change, so it stays as built. The
+top balanced each slice branch against the slice's model on its global
+routes, and the extracted branches came out 13 to 38 ps faster than
+estimated there, each by a different amount, which leaves slices 0 and 2
+about 20 ps early and slice 1 23.1 ps late. A balance of the branches on the
+extracted parasitics after the route has not been written. The top's mean
+insertion read 518.2 ps at global route and 466.8 ps at final, within its
+range.
 
 2 Clean-checkout run
 ====================

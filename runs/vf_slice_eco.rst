@@ -149,7 +149,8 @@ with 75 endpoints that differ and 303 registers missing. ``signoff run
 --only equiv`` on the placed stand-in passed (6,664 registers, 59 outputs,
 300 macro inputs), as did ``size`` (21,487 logic cells) and ``structure``.
 ``crossings`` found six unlisted crossings of the late change, and passed
-with the two entries of ``signoff/vf_slice_eco.physical.toml``. The scan
+with the two crossing entries of the late change, which now end
+``signoff/vf_slice_eco.toml``. The scan
 shift of ``scripts/scan_shift.py`` passed on all five chains of the placed
 stand-in.
 
@@ -213,17 +214,55 @@ The following table compares the two starts.
      - 10
      - 10
 
-One setup endpoint misses by 41.8 ps on placement parasitics, and its path
-has not been read. The route stage has not run on this start.
+One setup endpoint misses by 41.8 ps on placement parasitics. It is the
+enable of the clock gate ``u_ingress.u_head_gate.u_icg``, the frozen slice's
+worst path (+62.3 ps at sign-off). The path is made of frozen gates from
+``u_ingress.front_valid``, but the net of ``_28374_`` (AO31x2, 17.9 fF, seven
+loads) now also drives the change's logic, and the gate's clock arrives at
+150.9 ps against 304.4 ps at the launching flip-flop.
+
+.. code-block:: text
+
+       7   17.9   80.5   41.2 1038.6 v _28374_/Y (AO31x2_ASAP7_75t_SL)
+       2    2.4   38.2   98.2 1136.8 v _34404_/Y (OR3x1_ASAP7_75t_R)
+       1    6.0   93.4   49.2 1185.9 ^ _34411_/Y (NAND2x1_ASAP7_75t_L)
+                  93.8    3.6 1189.6 ^ u_ingress.u_head_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                               -41.8   slack (VIOLATED)
+
+The repair on extracted parasitics after the route is to mend it, with new
+buffers only, since frozen cells may change flavour but not width.
+
+The route stage then ran on this start at eight threads, with other runs on
+the machine. Its incremental global route took 4,695 nets, and the detailed
+route's passes gave the following markers.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18717.    (pass 0, 1 h 35 min)
+   [INFO DRT-0199]   Number of violations = 4246.     (pass 1, 37 min)
+   [ERROR DRT-1231] Pin u_ingress.credit_backlog\[2\]$_SDFFE_PN0P_/SI does not have access point
+   Error: eco_route.tcl, 91 DRT-1231
+
+Pass 0 left 6,000 shorts, mostly on M2 and M3, where the new cells stand
+under wires of frozen nets. Pass 2 stopped on a frozen flip-flop's scan
+input, whose chain the patch had not changed. The route script meant to
+take the wires off the nets named in such a message and route again, but
+the error that reaches Tcl names no pin, so it stopped, and the 3.5 hours of
+route were lost. The script now logs each attempt and reads the pins from
+that log. On a log naming this pin it took the wires off the flip-flop's
+five nets, and on a log naming none it stops. The route was started again
+with it.
 
 7 Not run or not met
 ====================
 
-* The route was run only on the stand-in, and stopped there in its second
-  pass. On the frozen ``6_final.odb`` only the patch and placement ran. The repair
-  on extracted parasitics, swap, fill, final netlist, GDS and views were not
-  reached, and those stages have not run once.
+* The route on the frozen ``6_final.odb`` stopped in its third pass on
+  DRT-1231 (section 6) and was started again. The repair on extracted
+  parasitics, swap, fill, final netlist, GDS and views have not run once.
 * Setup misses by 41.8 ps on placement parasitics at one endpoint before
   routing, on the frozen start. Timing on extracted parasitics is not known.
+* The route of the change is nearly a route of the whole slice: 4,695 nets
+  and about 2 hours on a shared machine before its stop. Whether a route of
+  every net from the global guides would be quicker was not tried.
 * Timing, DRC, LVS, drop and the other layout checks of the sign-off were not
   run on the changed slice.

@@ -13,21 +13,25 @@ times, and the top `vf_top`.
 
 ![Routed slice of build A (commit 5fba67f): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_route.png)
 
-**Status: not signed off since the clock-tree and arbiter changes.** The
-last build that passed the sign-off command at both levels is the
-clean-checkout build of commit e16f93f (slice run 7, top run 6), with the
-figures in the table below. Since then the top's clock trees are balanced
-leaf by leaf and on the global routes, the arbiter no longer bypasses its
-queue for the south slices, and `make signoff` compares each run with
-`runs/signoff.csv` instead of rewriting it. The slice of a clean build of
-commit 5fba67f (build A) passed the sign-off command and its figures were
-recorded; the top of that build and the repeat build B were stopped before
-they finished. The late change of specification section 13
+**Status: not signed off since the clock-tree and arbiter changes; release 1.0
+is not made.** The last build that passed the sign-off command at both levels
+is the clean-checkout build of commit e16f93f (slice run 7, top run 6). Since
+then the top's clock trees are balanced leaf by leaf and on the global
+routes, the arbiter no longer bypasses its queue for the south slices, and
+`make signoff` compares each run with `runs/signoff.csv`. In build A, a clean
+build of commit 5fba67f, the slice passed the sign-off command, with the
+record written and then compared. Its top passed every check but one clock
+pin's slew (63.6 ps at TT against 60 ps), and is being built again with a fix
+of the tree stage. Flat timing of build A meets every path with every pin
+group within its share, and misses two clock targets (the slices' skew by
+1.0 ps and their offset from the top by up to 8.1 ps). The repeat build B
+matches A up to the slice's detailed route; its ECO stage was killed for
+lack of memory and runs again. The late change of specification section 13
 is specified, reviewed, modelled, and verified in simulation on its patched
-RTL at both levels; its ECO on the routed slice has run through placement,
-and neither changed level is signed off. Release 1.0 is not made.
+RTL at both levels; its ECO on the routed slice is placed and its route is
+running again after a stop. Open items are listed in `signoff/pending`.
 
-![Routed top of top run 6: the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
+![Routed top of build A (commit 5fba67f): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
 ## Targets and results
 
@@ -36,30 +40,28 @@ table is `runs/index.rst`, and the sign-off runs are recorded in
 `runs/signoff.rst`. Figures of the sign-off command come from extracted
 parasitics; the SRAM macro has a typical timing view only, so paths through
 it are estimates at the slow and fast corners. Build A is the clean build of
-commit 5fba67f; its top has not been built, so top figures are still those
-of top run 6 (commit e16f93f), which had the arbiter bypass and the
-unbalanced trees.
+commit 5fba67f.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +62.3 ps; top +53.0 ps | slice: build A; top: top run 6 | 5fba67f; e16f93f |
-| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +9.0 ps; top +5.2 ps | slice: build A; top: top run 6 | 5fba67f; e16f93f |
-| Flat timing, both levels | no negative slack | func SS +58.1 ps setup, +17.0 ps hold; FF hold +2.5 ps in both modes | slice run 7 with top run 6 | e16f93f |
-| Port budgets, each side of every slice pin group | within its share | three groups over their share in slice run 7 with top run 6; not yet measured on build A | `make flat-timing` | e16f93f |
-| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 88.9 ps, slice offset -31.7 ps in top run 6 (fails); not yet measured on build A | `scripts/check_targets.py` | e16f93f |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +62.3 ps; top +45.7 ps | sign-off, build A | 5fba67f |
+| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +9.0 ps; top +9.3 ps | sign-off, build A | 5fba67f |
+| Flat timing, both levels | no negative slack | func SS +41.6 ps setup, +22.0 ps hold; FF hold +9.0 ps in both modes | `make flat-timing`, build A | 5fba67f |
+| Port budgets, each side of every slice pin group | within its share | all 45 rows within their share (`doc/integration_budgets.inc`) | `make flat-timing`, build A | 5fba67f |
+| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 44.6 ps, slices 56.5 ps (fails); slice 1 +23.1 ps from the top (fails); top insertion 466.8 ps | `make check-targets`, build A | 5fba67f |
 | Throughput, even mix | at least 2.6 op/cycle | 2.6401 at the bench's seed; 2.6151 to 2.6281 over ten seeds at ten times the window | sign-off bench `+test=workload`, build A; `runs/workload_seeds.rst` | 5fba67f; 8e053f3 |
 | Uncontended latency | at most 11 cycles | 9 | sign-off bench `+test=latency`, build A | 5fba67f |
 | Slice utilization | 54% at start | 53.996% (69.012 x 176.04 um) | `scripts/check_targets.py` on the slice floorplan | e16f93f |
 | Die area goal | slice 12,150 um2, top 60,450 um2 | slice 12,149 um2; top 60,444 um2 | sign-off `goals` | 5fba67f; 084157c |
-| Plain channel between slices | at most 12 um | 11.928 um | `scripts/check_targets.py` on the routed top | e16f93f |
-| SLVT share per level | at most 25% | slice 11.4%, top 10.0% after synthesis | `scripts/slvt_share.py` in `make check` | ed46836 |
+| Plain channel between slices | at most 12 um | 11.928 um | `make check-targets`, build A | 5fba67f |
+| SLVT share per level | at most 25% | slice 3.8%, top 4.0% in the final netlists | `make check-targets`, build A | 5fba67f |
 | M6 tracks left to the top | one third | 34.4% (15 bands) | `scripts/check_floorplan.py` | 62da7b6 |
-| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.270% VDD, 0.298% VSS; top 1.787% VDD, 1.816% VSS at the assumed bumps | sign-off `ir`, build A; top run 6 | 5fba67f; e16f93f |
-| Cells | slice 44,000, top 28,000 (limits) | slice 20,748, top 15,715 (synthesis) | sign-off `size` | 5fba67f; e16f93f |
+| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.270% VDD, 0.298% VSS; top 1.79% VDD, 1.99% VSS at the assumed bumps; 2.29% summed | sign-off `ir` and `make check-targets`, build A | 5fba67f |
+| Cells | slice 44,000, top 28,000 (limits) | slice 20,748, top 15,382 (synthesis) | sign-off `size`, build A | 5fba67f |
 | Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` | 5fba67f |
-| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91) | sign-off `mutants`, build A | 5fba67f |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | slice PASS with `--record` (build A, 0 DRC markers judged); top PASS in top run 6 | `runs/signoff.rst` | 5fba67f; e16f93f |
-| Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation) | ECO bench `+test=workload_at_cap` | f9c782f |
+| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS | slice PASS (build A, record compared, 0 DRC markers judged); top FAIL on one clock pin's slew (63.6 ps at TT, limit 60), every other check passed | `runs/signoff.rst` | 5fba67f |
+| Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
 
 ## Tools
 
@@ -84,18 +86,20 @@ and early sign-off of both levels. CI runs it through `.ci/run`.
 | `make vf_slice-dplace`, `make vf_top-dplace` | a level through detailed placement, in `build/LEVEL/` |
 | `make vf_slice-image`, `make vf_top-image` | pictures of the placed levels |
 | `make model` | the three protocol models (outside CI, about three minutes) |
-| `make dft` | scan shift and four-state reset simulations of both levels |
+| `make dft` | scan shift and four-state reset simulations of both levels (`DFT_SLICE`, `DFT_TOP` choose the changed design's netlists) |
 | `make flat-timing` | flat timing of both levels in every mode at SS and FF, and the port budget table |
 | `make vf_slice-route`, `make vf_top-route` | clock tree, balance on the global routes, global and detailed route of a level |
 | `make vf_slice-eco`, `make vf_top-eco` | the routed level extracted, and where it misses setup, slew or 5 ps of hold, repaired and routed again (`5_4_eco.odb`) |
 | `make vf_slice-swap`, `make vf_top-swap` | paths still under 5 ps of hold given slower cell flavours, with no wire changed (`5_5_swap.odb`) |
 | `make vf_slice-fill`, `make vf_top-fill` | fill and supplies of the routed level (`6_final.odb`) |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
-| `make signoff` | both levels to GDS, the sign-off command on each, compared with `runs/signoff.csv`, and the project's own scripts (about four hours at eight threads from an empty build folder, outside CI) |
-| `make record` | the sign-off command on both levels with `--record`, after a deliberate change of the figures, whose commit gives the reason |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode of the changed slice and the top under `build/handoff/` (`make frozen-views` collects the frozen levels' outputs) |
+| `make signoff` | both levels to GDS, the late change and the top with it, the hand-off views, the sign-off command on all four configurations compared with `runs/signoff.csv`, and the project's own scripts on the frozen and the changed design (many hours at eight threads from an empty build folder, outside CI; `SIGNOFF_FLAGS=--release` for a release) |
+| `make record` | the sign-off command with `--record` on the configurations in `RECORD` (all four by default), after a deliberate change of the figures, whose commit gives the reason |
 | `make check-targets` | channel width, summed drop, utilization, SLVT share and the clock targets of both levels |
 | `make eco-src` | the late change's patches in `eco/` applied to a copy of the sources in `build/eco/src` |
 | `make vf_slice_eco` | the late change as an ECO on the routed slice, in `build/vf_slice_eco/` |
+| `make vf_top_eco-views` | the signed-off top timed with the changed slice's views, with its netlist, parasitics and GDS, in `build/vf_top_eco/vf_top/` |
+| `make flat-timing-eco`, `make check-targets-eco` | flat timing with the budget table, and the target script, on the changed design |
 
 `THREADS` sets the thread count of the flow. It is pinned at 8, the count
 at which two builds of one commit were compared, and a stage runs again only
