@@ -15,8 +15,8 @@ from top run 6 of the clean-checkout run of commit e16f93f (section 2).
 ``make signoff`` compares every run with it, and ``make record`` writes it
 after a deliberate change.
 
-1 Build A of commit 5fba67f, slice
-==================================
+1 Build A of commit 5fba67f
+===========================
 
 A clean clone of commit 5fba67f was built at eight threads into an empty
 folder with ``make vf_top-views``, the first build with the balanced clock
@@ -170,6 +170,34 @@ about 20 ps early and slice 1 23.1 ps late. A balance of the branches on the
 extracted parasitics after the route has not been written. The top's mean
 insertion read 518.2 ps at global route and 466.8 ps at final, within its
 range.
+
+The bench of the late change (``make check-bench-slice-eco`` and
+``check-bench-top-eco`` at commit 431e882) caught 30 of 30 and 19 of 20
+mutants at the slice and 30 of 30 and 17 of 20 at the top, with these
+survivors:
+
+.. list-table:: Survivors of the late change's bench
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Mutant
+     - Reason
+   * - slice 92, top 107
+     - ``rtl/vf_snapshot_xfer.sv:35``: the ring-side copy of a counter
+       snapshot is loaded while the acknowledge is low instead of when
+       request and acknowledge agree, so a snapshot is never older, only
+       sometimes newer. The Tacora-VF interface, section 9.4, bounds only
+       its age.
+   * - top 100
+     - ``rtl/vf_sync.sv:16`` in the CONTROL crossing of slice 3: the
+       loaded flag stays 0, so CONTROL is copied again and again and a new
+       ENABLE takes 24.4 ns instead of 4.4 ns, within the 8 ``ring_clk``
+       cycles that the interface, sections 8.1 and 9.2, allows.
+   * - top 92
+     - ``rtl/vf_event_xfer.sv:36``: the release crossing's pending flag
+       loses its ring reset, but the reset holds the node in its skip state
+       for two edges, and the flag's own clear then acts as the reset would.
+       No port shows it.
 
 2 Clean-checkout run
 ====================
