@@ -41,16 +41,22 @@ puts "eco_route: [llength $nets] nets routed again"
 # The router starts from the wires of the other nets and routes those
 # without, though its first pass still works through the whole slice. It
 # can stop on a pin without access point (DRT-1231) on a net that the
-# change did not touch. The error that reaches Tcl names no pin, so each
-# attempt is logged, and the nets of the pins that the log names, and the
-# other nets of their instances, then lose their wires too and the route
-# runs again.
-proc wires_off_named {log} {
+# change did not touch. The error that reaches Tcl names no pin, and the
+# router's own error line goes to the standard error, which the session's
+# log does not take, so the pins are read from the stage's log that make
+# writes. Their nets, and the other nets of their instances, then lose their
+# wires too and the route runs again.
+proc wires_off_named {logs} {
   set block [ord::get_db_block]
   set found {}
-  set stream [open $log r]
-  set text [read $stream]
-  close $stream
+  set text ""
+  foreach log $logs {
+    if {[file exists $log]} {
+      set stream [open $log r]
+      append text [read $stream]
+      close $stream
+    }
+  }
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     # The database keeps the escaped names of the netlist
     set names {}
@@ -99,11 +105,12 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
-  set count [wires_off_named $log]
+  set logs [list $log $build/logs/route.log]
+  set count [wires_off_named $logs]
   if {!$count} {
-    error "$message, and $log names no pin whose nets have wires"
+    error "$message, and neither of $logs names a pin whose nets have wires"
   }
-  puts "eco_route: detailed route stopped ($message), $count nets at the pins named in $log routed again"
+  puts "eco_route: detailed route stopped ($message), $count nets at the pins named in the logs routed again"
 }
 set violations [detailed_route_num_drvs]
 puts "eco_route: $violations violations after detailed route"

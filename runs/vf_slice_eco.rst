@@ -248,17 +248,25 @@ under wires of frozen nets. Pass 2 stopped on a frozen flip-flop's scan
 input, whose chain the patch had not changed. The route script meant to
 take the wires off the nets named in such a message and route again, but
 the error that reaches Tcl names no pin, so it stopped, and the 3.5 hours of
-route were lost. The script now logs each attempt and reads the pins from
-that log. On a log naming this pin it took the wires off the flip-flop's
-five nets, and on a log naming none it stops. The route was started again
-with it.
+route were lost. The script was changed to log each attempt and read the
+pins from that log, and the route was started again. It repeated the first
+run exactly, with the same markers after each pass and the same stop in
+pass 2, and stopped again with ``names no pin whose nets have wires``,
+because the router writes its error line to the standard error, which the
+session's log does not take. The script now reads the stage's log that make
+writes as well. On the stage log of this run it takes the wires off the
+flip-flop's five nets, and on the session's log alone it finds none. A
+retry starts the detailed route from its first pass, so each stop of this
+kind costs the whole route again. Whether DRT-1231 comes back on other
+frozen nets that the router rips up, and whether a route of every net from
+the guides would avoid it, is not known.
 
 7 Not run or not met
 ====================
 
-* The route on the frozen ``6_final.odb`` stopped in its third pass on
-  DRT-1231 (section 6) and was started again. The repair on extracted
-  parasitics, swap, fill, final netlist, GDS and views have not run once.
+* The route on the frozen ``6_final.odb`` stopped twice in its third pass
+  on DRT-1231 (section 6). The repair on extracted parasitics, swap, fill,
+  final netlist, GDS and views have not run once.
 * Setup misses by 41.8 ps on placement parasitics at one endpoint before
   routing, on the frozen start. Timing on extracted parasitics is not known.
 * The route of the change is nearly a route of the whole slice: 4,695 nets
