@@ -262,7 +262,7 @@ path in both modes at SS and FF with every pin group within its share, as
 section 8 gives, and misses the clock targets for the slices' skew and
 offset. The late change (specification, section 13) is specified, reviewed,
 modelled and verified in simulation on its patched RTL at both levels. Its
-ECO on the routed slice has been placed and its route is running, so no
+ECO on the routed slice has been placed but not yet routed, so no
 view of the changed slice exists. The software rule of section 4 for the
 release of the hold applies to the changed design only. The power and
 IR-drop figures in these notes rest on the typical-only SRAM model and are

@@ -1413,8 +1413,8 @@ The following table gives the points that are still open.
    * - late change
      - The dirty-release change of section 13 is specified, modelled and
        verified in simulation on its patched RTL. Its ECO on the routed
-       slice has run through placement, and its route is running again
-       after a stop on an inaccessible pin.
+       slice has run through placement, and its route has stopped twice
+       on a pin without access point.
      - 13
    * - sign-off of the balanced trees
      - The slice of build A is signed off. Its top failed sign-off on one

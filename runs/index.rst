@@ -200,7 +200,7 @@ it. The following table gives every run so far and names its record.
      - 0
      - 3,476.3 um2, ``clk`` skew 42.6 ps
    * - slice build B, commit 5fba67f (``runs/repeatability.rst``, section 3)
-     - ECO stage's route, killed (out of memory), running again
+     - ECO stage killed (out of memory), run again to its end; swap and later running
      - not reached
      - not reached
      - -2.9 ps fast before the ECO stage, as build A
@@ -216,7 +216,7 @@ it. The following table gives every run so far and names its record.
      - not run
      - 2,896 cells added, 175 removed, 0 frozen cells moved
    * - slice ECO route on build A (``runs/vf_slice_eco.rst``, section 6)
-     - ECO route, stopped in pass 2 on DRT-1231, running again
+     - ECO route, stopped twice in pass 2 on DRT-1231
      - not reached
      - not reached
      - not reached
@@ -246,7 +246,8 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 =============
 
 The late change of the Tacora-VF specification, section 13, has run on the
-routed slice through its ECO placement only, and its route is running again.
+routed slice through its ECO placement only, and its route stopped twice
+on a pin without access point.
 The top of build A is being built again from its tree stage, and build B's
 top, the comparison of the tops and the sign-off of the changed design have
 not run.

@@ -87,8 +87,10 @@ stage's route when its run was stopped, with the same first-pass figure as A
 Build B was resumed later from its stage stamps, with no stage of A or B
 rebuilt. Its slice's ECO stage was killed by the kernel's out-of-memory
 handler in its seventh stubborn-tiles pass, at 13.9 GB, while A's top route,
-A's ECO route of the late change and a sign-off run shared the machine, and
-it has to run again from its start. ``scripts/compare_builds.py`` on the
+A's ECO route of the late change and a sign-off run shared the machine. It
+ran again from its start, and its database and that of the swap stage after
+it came out the same as A's (``PASS vf_slice eco 5_4_eco.odb same``, ``PASS
+vf_slice swap 5_5_swap.odb same``). ``scripts/compare_builds.py`` on the
 slices of A and B gave the following result up to the stage that both have
 (an excerpt of its 43 lines).
 

@@ -28,8 +28,8 @@ group within its share, and misses two clock targets (the slices' skew by
 matches A up to the slice's detailed route; its ECO stage was killed for
 lack of memory and runs again. The late change of specification section 13
 is specified, reviewed, modelled, and verified in simulation on its patched
-RTL at both levels; its ECO on the routed slice is placed and its route is
-running again after a stop. Open items are listed in `signoff/pending`.
+RTL at both levels; its ECO on the routed slice is placed, and its route
+stopped twice on a pin without access point. Open items are listed in `signoff/pending`.
 
 ![Routed top of build A (commit 5fba67f): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
