@@ -213,54 +213,53 @@ maximum delay bounds in ``func``, so they have a row of their own.
 
 .. include:: integration_budgets.inc
 
-The following table gives flat timing of build A (commit 5fba67f), whose
-top and slice are the signed-off frozen design.
+The following table gives flat timing of build A, whose slice (commit
+5fba67f) is signed off and whose top was built again from its tree stage
+with the flow of commit e6b4c95.
 
 .. table:: Flat timing of build A
 
    ======  ======  ==========  =========
    Mode    Corner  Setup WNS   Hold WNS
    ======  ======  ==========  =========
-   func    SS      +41.6 ps    +22.0 ps
-   func    FF      +285.8 ps   +9.0 ps
-   shift   SS      +751.4 ps   +22.0 ps
-   shift   FF      +879.6 ps   +9.0 ps
+   func    SS      +33.1 ps    +18.1 ps
+   func    FF      +282.1 ps   +7.5 ps
+   shift   SS      +751.4 ps   +18.1 ps
+   shift   FF      +879.6 ps   +7.5 ps
    ======  ======  ==========  =========
 
-The worst setup path ends at the decision outputs (``u_egress1.read_index``
-to ``dec1_data[18]``), and the worst hold path at FF is a scan path inside
-each slice's replacement state (``u_plru``). The ``clk`` arrival at the flip-flops of each level in ``func`` at
-SS, as flat timing counts it, is given in the following table.
+The worst setup path runs from the port ``req2_valid`` to
+``u_ingress2.ready``, and the worst hold paths are scan paths between the
+top's registers. The ``clk`` arrival at the flip-flops of each level in
+``func`` at SS, as flat timing counts it, is given in the following table.
 
 .. table:: Clock arrival at the flip-flops of build A, SS
 
    ============  =========  =========  ==========
    Level         Mean       Skew       Clock pin
    ============  =========  =========  ==========
-   top           466.8 ps   44.6 ps
-   slice 0       447.7 ps   56.5 ps    208.0 ps
-   slice 1       489.9 ps   56.5 ps    250.2 ps
-   slice 2       444.9 ps   56.5 ps    204.1 ps
-   slice 3       465.4 ps   56.5 ps    224.1 ps
+   top           467.0 ps   37.1 ps
+   slice 0       448.5 ps   56.5 ps    208.8 ps
+   slice 1       489.2 ps   56.5 ps    249.5 ps
+   slice 2       438.1 ps   56.5 ps    197.4 ps
+   slice 3       481.7 ps   56.5 ps    240.5 ps
    ============  =========  =========  ==========
 
 The slices' skew is 1.0 ps over the 55.5 ps of the specification, section
-6.1, and slices 0 to 2 are up to 23.1 ps from the top's mean against 15 ps.
+6.1, and slices 0 to 2 are 18.5 to 28.9 ps from the top's mean against 15 ps.
 The top balances the slice branches on its global routes, and the extracted
-branches came out 13 to 38 ps faster than estimated there, each by a
+branches came out 3 to 37 ps faster than estimated there, each by a
 different amount. Both misses stand open with these figures. The SoC's
 clock tree needs only the latency of the Liberty model at the ``clk`` pin.
 
 9 Status
 ========
 
-The slice of build A (commit 5fba67f) is signed off. Its top passed every
-check of the sign-off command but the clock pin slew at one register (63.6 ps
-at TT against 60 ps), and is being built again with the tree stage's fix, so
-the top's views are not yet signed off. Flat timing of build A meets every
-path in both modes at SS and FF with every pin group within its share, as
-section 8 gives, and misses the clock targets for the slices' skew and
-offset. The late change (specification, section 13) is specified, reviewed,
+Both levels of build A are signed off: the slice of commit 5fba67f, and the
+top built again from its tree stage with the flow of commit e6b4c95. Flat
+timing of build A meets every path in both modes at SS and FF with every
+pin group within its share, as section 8 gives, and misses the clock targets
+for the slices' skew and offset. The late change (specification, section 13) is specified, reviewed,
 modelled and verified in simulation on its patched RTL at both levels. Its
 ECO on the routed slice has been placed but not yet routed, so no
 view of the changed slice exists. The software rule of section 4 for the

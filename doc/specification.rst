@@ -1417,9 +1417,8 @@ The following table gives the points that are still open.
        on a pin without access point.
      - 13
    * - sign-off of the balanced trees
-     - The slice of build A is signed off. Its top failed sign-off on one
-       clock pin's slew and is being built again with the stretches halved.
-       In flat timing the slices' skew (56.5 ps) and their offset from the
+     - Both levels of build A are signed off, the top after a rebuild
+       with the stretches halved. In flat timing the slices' skew (56.5 ps) and their offset from the
        top's mean (up to 23.1 ps) miss the clock targets, and the slice
        branches are not yet balanced on extracted parasitics.
      - 6.1

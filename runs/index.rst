@@ -224,13 +224,13 @@ it. The following table gives every run so far and names its record.
      - 4,246 after pass 1
      - 4,695 nets routed again
    * - top build A again from its tree stage, stretches halved (``runs/signoff.rst``, section 1)
-     - clock tree, running
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - sign-off, PASS, recorded
+     - +29.6 ps sign-off
+     - 0.0 ps
+     - +7.5 ps sign-off
+     - 0
+     - 0
+     - 3,491.6 um2, ``clk`` skew 34.3 ps
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -248,9 +248,8 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 The late change of the Tacora-VF specification, section 13, has run on the
 routed slice through its ECO placement only, and its route stopped twice
 on a pin without access point.
-The top of build A is being built again from its tree stage, and build B's
-top, the comparison of the tops and the sign-off of the changed design have
-not run.
+Build B's top, the comparison of the tops and the sign-off of the changed
+design have not run.
 The DRC deck of the sign-off command ran on a sample of each die's windows.
 The bench results and the throughput figures are given in the Tacora-VF
 specification, sections 2 and 5.

@@ -15,17 +15,17 @@ vf_slice,synth_cells,20748
 vf_slice,timed_endpoints,26340
 vf_slice,wire_length_um,161718
 vf_top,bench_ops_per_cycle,2.6401
-vf_top,bench_uncontended_latency_cycles,8
-vf_top,cell_area_um2,3354.84
+vf_top,bench_uncontended_latency_cycles,9
+vf_top,cell_area_um2,3491.63
 vf_top,core_area_um2,60443.5
 vf_top,die_area_um2,60443.5
 vf_top,excepted_endpoints,320
 vf_top,exceptions,21
-vf_top,hold_slack_ns,0.005245
+vf_top,hold_slack_ns,0.007527
 vf_top,max_delays_ns,1
 vf_top,period_ns,1.111
-vf_top,power_mw,126.685
-vf_top,setup_slack_ns,0.053047
-vf_top,synth_cells,15715
+vf_top,power_mw,130.775
+vf_top,setup_slack_ns,0.029608
+vf_top,synth_cells,15382
 vf_top,timed_endpoints,18526
-vf_top,wire_length_um,199044
+vf_top,wire_length_um,203264

@@ -10,8 +10,8 @@ Sign-off runs
 The sign-off command was run on each routed level in both modes at the slow,
 typical and fast corners, with power from the sustained workload of the
 bench and 3 mW for each SRAM. ``runs/signoff.csv`` holds the recorded
-figures: the slice's from build A of commit 5fba67f (section 1), the top's
-from top run 6 of the clean-checkout run of commit e16f93f (section 2).
+figures: the slice's from build A of commit 5fba67f, the top's from build
+A's top rebuilt at commit e6b4c95 (section 1).
 ``make signoff`` compares every run with it, and ``make record`` writes it
 after a deliberate change.
 
@@ -145,6 +145,46 @@ following figures against those of top run 6.
    * - Mutants caught
      - 30 of 30, 18 of 20 (survivors 96 and 101)
      - 30 of 30, 18 of 20 (survivors 96 and 101)
+
+The top was then built again from its tree stage with the stretches
+halved (commit e6b4c95, 32 stretches cut again). The pin of the failing run
+now has a buffer of its own, the worst clock pin slew of the flow's final
+report fell from 68.8 to 56.4 ps at SS, and the ECO stage found nothing to
+repair. The row of ``signoff/pending`` for the clock slew was removed, since
+the command fails a row under which nothing fails, and the sign-off command
+on the rebuilt top, with ``--record``, gave:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS vf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off figures, build A rebuilt
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Build A, top rebuilt (e6b4c95)
+   * - Setup and hold slack, worst of both modes and all corners
+     - +29.6 ps, +7.5 ps
+   * - ``clk`` skew and port registers from the mean, SS
+     - 34.3 ps, 14.7 ps
+   * - Clock pin slew, TT (limit 60 ps)
+     - 52.4 ps
+   * - Static drop, worst rail (limit 2.5%)
+     - 1.98%
+   * - Power on the workload run, TT
+     - 130.78 mW
+   * - Cell area, wire length
+     - 3,491.6 um2, 203,264 um
+   * - Mutants caught, all and control
+     - 100%, 90%
+
+The figures that this run wrote to ``runs/signoff.csv`` are the top's
+record from now on, since the trees and the arbiter change them on purpose.
+The figures of flat timing below are of the first top of build A; flat
+timing of the rebuilt top is given in the Tacora-VF integration notes,
+section 8.
 
 Flat timing of build A's slice and top (``make flat-timing``) passed in both
 modes at SS and FF: setup +41.6 ps and hold +22.0 ps in ``func`` at SS, hold

@@ -13,25 +13,27 @@ times, and the top `vf_top`.
 
 ![Routed slice of build A (commit 5fba67f): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_route.png)
 
-**Status: not signed off since the clock-tree and arbiter changes; release 1.0
-is not made.** The last build that passed the sign-off command at both levels
-is the clean-checkout build of commit e16f93f (slice run 7, top run 6). Since
+**Status: the frozen design is signed off at both levels in build A; the late
+change is not, and release 1.0 is not made.** Before build A, the last build
+that passed the sign-off command at both levels was the clean-checkout build
+of commit e16f93f (slice run 7, top run 6). Since
 then the top's clock trees are balanced leaf by leaf and on the global
 routes, the arbiter no longer bypasses its queue for the south slices, and
 `make signoff` compares each run with `runs/signoff.csv`. In build A, a clean
 build of commit 5fba67f, the slice passed the sign-off command, with the
-record written and then compared. Its top passed every check but one clock
-pin's slew (63.6 ps at TT against 60 ps), and is being built again with a fix
-of the tree stage. Flat timing of build A meets every path with every pin
-group within its share, and misses two clock targets (the slices' skew by
-1.0 ps and their offset from the top by up to 8.1 ps). The repeat build B
-matches A up to the slice's detailed route; its ECO stage was killed for
-lack of memory and runs again. The late change of specification section 13
+record written and then compared. Its top failed one clock pin's slew (63.6
+ps at TT against 60 ps), was built again from its tree stage with the fix of
+commit e6b4c95, and then passed (`SIGNOFF PASS vf_top`, record written).
+Flat timing of build A meets every path with every pin group within its
+share, and misses two clock targets (the slices' skew by 1.0 ps and their
+offset from the top by up to 13.9 ps). The repeat build B
+matches A through the slice's ECO and swap stages, except 8 bytes of the
+global-route database that no later stage reads; its top is not yet built. The late change of specification section 13
 is specified, reviewed, modelled, and verified in simulation on its patched
 RTL at both levels; its ECO on the routed slice is placed, and its route
 stopped twice on a pin without access point. Open items are listed in `signoff/pending`.
 
-![Routed top of build A (commit 5fba67f): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
+![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
 ## Targets and results
 
@@ -44,11 +46,11 @@ commit 5fba67f.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +62.3 ps; top +45.7 ps | sign-off, build A | 5fba67f |
-| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +9.0 ps; top +9.3 ps | sign-off, build A | 5fba67f |
-| Flat timing, both levels | no negative slack | func SS +41.6 ps setup, +22.0 ps hold; FF hold +9.0 ps in both modes | `make flat-timing`, build A | 5fba67f |
-| Port budgets, each side of every slice pin group | within its share | all 45 rows within their share (`doc/integration_budgets.inc`) | `make flat-timing`, build A | 5fba67f |
-| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 44.6 ps, slices 56.5 ps (fails); slice 1 +23.1 ps from the top (fails); top insertion 466.8 ps | `make check-targets`, build A | 5fba67f |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +62.3 ps; top +29.6 ps | sign-off, build A (top rebuilt) | 5fba67f; e6b4c95 |
+| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +9.0 ps; top +7.5 ps | sign-off, build A (top rebuilt) | 5fba67f; e6b4c95 |
+| Flat timing, both levels | no negative slack | func SS +33.1 ps setup, +18.1 ps hold; FF hold +7.5 ps in both modes | `make flat-timing`, build A (top rebuilt) | e6b4c95 |
+| Port budgets, each side of every slice pin group | within its share | all 45 rows within their share (`doc/integration_budgets.inc`) | `make flat-timing`, build A (top rebuilt) | e6b4c95 |
+| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 37.1 ps, slices 56.5 ps (fails); slice 2 -28.9 ps from the top (fails); top insertion 467.0 ps | `make check-targets`, build A (top rebuilt) | e6b4c95 |
 | Throughput, even mix | at least 2.6 op/cycle | 2.6401 at the bench's seed; 2.6151 to 2.6281 over ten seeds at ten times the window | sign-off bench `+test=workload`, build A; `runs/workload_seeds.rst` | 5fba67f; 8e053f3 |
 | Uncontended latency | at most 11 cycles | 9 | sign-off bench `+test=latency`, build A | 5fba67f |
 | Slice utilization | 54% at start | 53.996% (69.012 x 176.04 um) | `scripts/check_targets.py` on the slice floorplan | e16f93f |
@@ -56,11 +58,11 @@ commit 5fba67f.
 | Plain channel between slices | at most 12 um | 11.928 um | `make check-targets`, build A | 5fba67f |
 | SLVT share per level | at most 25% | slice 3.8%, top 4.0% in the final netlists | `make check-targets`, build A | 5fba67f |
 | M6 tracks left to the top | one third | 34.4% (15 bands) | `scripts/check_floorplan.py` | 62da7b6 |
-| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.270% VDD, 0.298% VSS; top 1.79% VDD, 1.99% VSS at the assumed bumps; 2.29% summed | sign-off `ir` and `make check-targets`, build A | 5fba67f |
+| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.270% VDD, 0.298% VSS; top 1.77% VDD, 1.98% VSS at the assumed bumps; 2.27% summed | sign-off `ir` and `make check-targets`, build A (top rebuilt) | 5fba67f; e6b4c95 |
 | Cells | slice 44,000, top 28,000 (limits) | slice 20,748, top 15,382 (synthesis) | sign-off `size`, build A | 5fba67f |
 | Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` | 5fba67f |
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | slice PASS (build A, record compared, 0 DRC markers judged); top FAIL on one clock pin's slew (63.6 ps at TT, limit 60), every other check passed | `runs/signoff.rst` | 5fba67f |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS | slice PASS (record compared); top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew) | `runs/signoff.rst` | 5fba67f; e6b4c95 |
 | Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
 
 ## Tools
