@@ -52,12 +52,56 @@ foreach line [timing_lines] {
   puts "eco_place: before repair, $line"
 }
 set locked_masters [masters_of $locked]
-repair_design
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
 source flow/hold_repair.tcl
-repair_hold constraints/$level.func.sdc
-puts "eco_place: [keep_locked_widths $locked_masters] frozen cells take their old width back"
-detailed_placement
+
+# One round of repair. A frozen cell that the repair made wider cannot be
+# legalized in its place and takes its old master back; the slew and setup
+# repairs then run again with those cells held, so that they buffer and size
+# the new logic instead.
+proc repair_round {round locked_masters} {
+  global level
+  set block [ord::get_db_block]
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  set widened {}
+  dict for {name master} $locked_masters {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
+      lappend widened $inst
+    }
+  }
+  # The timing graph does not see a master that the database swaps back
+  # until the parasitics are estimated again
+  set reverted [keep_locked_widths $locked_masters]
+  estimate_parasitics -placement
+  if {$reverted} {
+    foreach inst $widened {
+      $inst setDoNotTouch 1
+    }
+    repair_design
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    foreach inst $widened {
+      $inst setDoNotTouch 0
+    }
+  }
+  repair_hold constraints/$level.func.sdc
+  incr reverted [keep_locked_widths $locked_masters]
+  estimate_parasitics -placement
+  detailed_placement
+  estimate_parasitics -placement
+  foreach line [timing_lines] {
+    puts "eco_place: round $round, $reverted frozen cells take their old width back, $line"
+  }
+  return $reverted
+}
+
+# The second round repairs what legalization of the first one's cells gave.
+# Without the held repair, the path to u_ingress.u_head_gate's clock gate was
+# left at -41.8 ps, behind a frozen inverter to which the change gave 41
+# loads, with 10 slew violations: the repair had met it by widening frozen
+# cells, which then took their old masters back unseen by the timing graph.
+set reverted [repair_round 1 $locked_masters]
+incr reverted [repair_round 2 $locked_masters]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -108,6 +152,7 @@ puts $report [format "%-32s %d" "frozen cells moved" $moved]
 puts $report [format "%-32s %d" "frozen cells resized" $resized]
 puts $report [format "%-32s %d" "frozen cells removed" $gone]
 puts $report [format "%-32s %d" "repair cells added" [expr {[dict size $after] - [dict size $before]}]]
+puts $report [format "%-32s %d" "frozen widenings taken back" $reverted]
 foreach line $after_repair {
   puts $report "placement parasitics: $line"
 }

@@ -89,6 +89,19 @@ foreach name $changed {
 }
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_4_eco.congestion.rpt
+
+# As in the route stage (flow/eco_route.tcl), ECO_ROUTE_SCOPE "all" lays
+# every signal net out again from the guides, the changed nets' new ones
+# and the others' own
+if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+} elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
+  error "eco_repair: ECO_ROUTE_SCOPE is '$::env(ECO_ROUTE_SCOPE)', neither 'changed' nor 'all'"
+}
 detailed_route -output_drc $reports/5_4_eco.drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 set violations [detailed_route_num_drvs]

@@ -35,29 +35,20 @@ global_route -end_incremental -allow_congestion \
 puts "eco_route: [llength $nets] nets routed again"
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Wires taken off ahead of the detailed route
 # ----------------------------------------------------------------------------
 
-# The router starts from the wires of the other nets and routes those
-# without, though its first pass still works through the whole slice. It
-# can stop on a pin without access point (DRT-1231) on a net that the
-# change did not touch. The error that reaches Tcl names no pin, and the
-# router's own error line goes to the standard error, which the session's
-# log does not take, so the pins are read from the stage's log that make
-# writes. Their nets, and the other nets of their instances, then lose their
-# wires too and the route runs again.
-proc wires_off_named {logs} {
+# ECO_ROUTE_SCOPE "changed" keeps the wires of every net that the change did
+# not touch; "all" takes the wires off every signal net and keeps the global
+# routes, so that the detailed router lays the whole slice out again from
+# them. flow/eco_route_clear.txt names pins at which an earlier route of
+# this stage stopped with DRT-1231: their nets, and the other nets of their
+# instances, lose their wires before the first attempt (wires_off_pins
+# below).
+proc wires_off_pins {pins} {
   set block [ord::get_db_block]
   set found {}
-  set text ""
-  foreach log $logs {
-    if {[file exists $log]} {
-      set stream [open $log r]
-      append text [read $stream]
-      close $stream
-    }
-  }
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+  foreach pin $pins {
     # The database keeps the escaped names of the netlist
     set names {}
     foreach word [list $pin [string map {\\ {}} $pin]] {
@@ -81,14 +72,72 @@ proc wires_off_named {logs} {
       }
     }
   }
-  set count 0
+  set cleared {}
   foreach net [lsort -unique $found] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr count
+      lappend cleared $net
     }
   }
-  return $count
+  return $cleared
+}
+
+set scope $::env(ECO_ROUTE_SCOPE)
+set cleared {}
+if {$scope eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared $net
+    }
+  }
+} elseif {$scope ne "changed"} {
+  error "eco_route: ECO_ROUTE_SCOPE is '$scope', neither 'changed' nor 'all'"
+}
+set pins {}
+set stream [open flow/eco_route_clear.txt r]
+foreach line [split [read $stream] \n] {
+  set line [string trim [regsub {#.*} $line ""]]
+  if {$line ne ""} {
+    lappend pins $line
+  }
+}
+close $stream
+set named [wires_off_pins $pins]
+if {[llength $pins] && $scope eq "changed" && ![llength $named]} {
+  error "eco_route: no net at the pins of flow/eco_route_clear.txt has wires"
+}
+set cleared [concat $cleared $named]
+set nets [concat $nets $cleared]
+puts "eco_route: scope $scope, [llength $cleared] further nets lose their wires\
+  ([llength $named] at the [llength $pins] pins of flow/eco_route_clear.txt)"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The router starts from the wires of the other nets and routes those
+# without, though its first pass still works through the whole slice. It
+# can stop on a pin without access point (DRT-1231) on a net that the
+# change did not touch. The error that reaches Tcl names no pin, and the
+# router's own error line goes to the standard error, which the session's
+# log does not take, so the pins are read from the stage's log that make
+# writes. Their nets, and the other nets of their instances, then lose their
+# wires too and the route runs again.
+proc wires_off_named {logs} {
+  set text ""
+  foreach log $logs {
+    if {[file exists $log]} {
+      set stream [open $log r]
+      append text [read $stream]
+      close $stream
+    }
+  }
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [llength [wires_off_pins [lsort -unique $pins]]]
 }
 
 for {set attempt 1} {1} {incr attempt} {
