@@ -141,20 +141,51 @@ ci-flow: $(BUILD_ROOT)/vf_slice/4_scan.odb
 	@tail -n 1 $(BUILD_ROOT)/vf_slice/logs/ci_timing.log
 	$(PYTHON) scripts/check_floorplan.py vf_slice $(BUILD_ROOT)/vf_slice/4_scan.odb --require-chains
 
+# The late change's synthesis, patch and placement on the slice's tree stage,
+# which stands in for the routed slice. The patch hangs each new flip-flop on
+# a leaf buffer of the clock tree, which detailed placement does not have yet.
+# The start is copied under the names that the patch reads, and the stages
+# run in a folder of their own, apart from the real ECO's.
+CI_ECO_START := $(BUILD_ROOT)/ci_eco/start
+CI_ECO_LEVEL := ci_eco/vf_slice_eco
+CI_ECO_BUILD := $(BUILD_ROOT)/$(CI_ECO_LEVEL)
+
+.PHONY: ci-eco
+ci-eco:
+	$(MAKE) eco-src
+	$(MAKE) FROZEN=$(CI_ECO_START) ECO_LEVEL=$(CI_ECO_LEVEL) $(CI_ECO_BUILD)/eco_2_place.odb
+	$(PYTHON) scripts/check_eco_place.py $(CI_ECO_BUILD)/reports/eco_patch.rpt \
+	  $(CI_ECO_BUILD)/reports/eco_place.rpt
+
+$(CI_ECO_START)/6_final.odb: $(BUILD_ROOT)/vf_slice/5_1_cts.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(CI_ECO_START)/1_synth.v: $(BUILD_ROOT)/vf_slice/1_synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The chains are written beside the stitched database
+$(CI_ECO_START)/4_scan.chains: $(BUILD_ROOT)/vf_slice/4_scan.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_ROOT)/vf_slice/4_scan.chains $@
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 # The landing checks: the lock, the model's own tests, both levels' benches,
-# mutants and coverage, the trace replay, the slice through global placement with the
-# floorplan check, the SLVT share and early sign-off of both levels
+# mutants and coverage, the trace replay, the reset bypass proof, the slice
+# through global placement with the floorplan check, the SLVT share, early
+# sign-off of both levels, the late change's patch and placement on the
+# slice's tree stage, and the late change's benches, mutants and coverage
 CI_OUT := $(BUILD_ROOT)/ci
 
 .PHONY: check check-lock check-model check-bench-slice check-bench-top check-trace \
         check-proofs check-slvt check-early check-bench-slice-eco check-bench-top-eco
 
 check: check-lock check-model check-bench-slice check-bench-top check-trace check-proofs \
-       ci-flow check-slvt check-early check-bench-slice-eco check-bench-top-eco
+       ci-flow check-slvt check-early ci-eco check-bench-slice-eco check-bench-top-eco
 
 check-lock:
 	signoff lock

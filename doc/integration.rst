@@ -196,6 +196,13 @@ views contain the slices.
 With them go the port budgets of both levels (Tacora-VF specification,
 section 8) and the report of flat timing across both levels.
 
+A view written with several corners loaded takes the slow corner's delays
+into the fast one and so hides hold misses at the level above. The views of
+``flow/abstract.tcl`` and ``flow/handoff.tcl`` load one corner a session.
+In the frozen slice's views of build A, the clock-to-output arc of
+``dec_valid`` at the smallest load is 329.8 ps at SS, 241.4 ps at TT and
+190.9 ps at FF, so each view carries its own corner's delays.
+
 8 Port budgets, flat timing and clocks
 ======================================
 

@@ -182,6 +182,10 @@ on the rebuilt top, with ``--record``, gave:
 
 The figures that this run wrote to ``runs/signoff.csv`` are the top's
 record from now on, since the trees and the arbiter change them on purpose.
+``make dft DFT_STAGE=6_final.v`` on the rebuilt top, at commit ab63cd0,
+passed the scan shift of every chain of both levels (top 369 s, slice
+77 s) and the four-state reset simulations of the synthesis and final
+netlists of both levels (``SCAN PASS`` and ``RESET PASS`` each time).
 The figures of flat timing below are of the first top of build A; flat
 timing of the rebuilt top is given in the Tacora-VF integration notes,
 section 8.

@@ -81,7 +81,9 @@ model's tests, the testbench, mutants and coverage of both levels through
 `signoff`, the same for the late change's patched sources, the trace replay
 through the reference model, the proof of the reset bypass in test mode, the
 slice flow through global placement with the floorplan check, the SLVT share,
-and early sign-off of both levels. CI runs it through `.ci/run`.
+early sign-off of both levels, and the late change's synthesis, patch and
+placement on the slice's clock tree stage (`make ci-eco`). CI runs it through
+`.ci/run`.
 
 | Command | Result |
 | --- | --- |
@@ -100,6 +102,7 @@ and early sign-off of both levels. CI runs it through `.ci/run`.
 | `make check-targets` | channel width, summed drop, utilization, SLVT share and the clock targets of both levels |
 | `make eco-src` | the late change's patches in `eco/` applied to a copy of the sources in `build/eco/src` |
 | `make vf_slice_eco` | the late change as an ECO on the routed slice, in `build/vf_slice_eco/` |
+| `make ci-eco` | the ECO's synthesis, patch and placement on a copy of the slice's `5_1_cts.odb`, which stands in for the routed slice, in `build/ci_eco/`, with the check that every new cell is placed and no frozen cell moved or removed |
 | `make vf_top_eco-views` | the signed-off top timed with the changed slice's views, with its netlist, parasitics and GDS, in `build/vf_top_eco/vf_top/` |
 | `make flat-timing-eco`, `make check-targets-eco` | flat timing with the budget table, and the target script, on the changed design |
 
