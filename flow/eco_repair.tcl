@@ -16,19 +16,26 @@ set reports $build/reports
 # Misses on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Setup and slew must not miss, and hold keeps the guard at both corners
+# Setup and slew must not miss. A repair here routes every signal net again
+# (about two hours on the slice), while the swap stage after it mends hold
+# under the guard with slower flavours and no routing, so hold alone is left
+# to the swap stage
 set misses {}
+set hold_short {}
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   if {[sta::worst_slack_scene $scene max] < 0} {
     lappend misses "$corner setup"
   }
   if {1e12 * [sta::worst_slack_scene $scene min] < $::env(ECO_HOLD_GUARD)} {
-    lappend misses "$corner hold"
+    lappend hold_short "$corner hold"
   }
 }
 if {[sta::max_slew_violation_count]} {
   lappend misses "slew"
+}
+if {[llength $misses]} {
+  set misses [concat $misses $hold_short]
 }
 
 set report [open $reports/eco_repair.rpt w]
@@ -38,6 +45,9 @@ foreach line [timing_lines] {
   puts "eco_repair: $line"
 }
 puts $report "misses: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
+if {![llength $misses] && [llength $hold_short]} {
+  puts $report "under the hold guard, left to the swap stage: [join $hold_short {, }]"
+}
 
 if {![llength $misses]} {
   close $report

@@ -111,5 +111,32 @@ the same, and the detailed route that starts from them gives databases that
 are the same byte for byte. The difference therefore lies in data that the
 dump does not read and that the route does not use, which was not traced
 further. The machine of section 2 gave the same global-route database in
-both builds. The tops of A and B have not been compared, because B's top has
-not been built.
+both builds.
+
+4 Tops of builds A and B
+========================
+
+Build B's clone was moved to commit d6cf9bb, whose top flow is that of
+commit e6b4c95 (the stretches halved), and its top was built from the tree
+stage on with ``make vf_top-views`` at eight threads, after a first attempt
+was stopped in its detailed route. Build A's top was built from the same
+stage with the same flow (Tacora-VF sign-off runs, section 1). The top's
+detailed route gave the same markers after each pass in both builds (7,089,
+814, 441, 4 and 0). ``scripts/compare_builds.py`` then gave:
+
+.. code-block:: text
+
+   PASS  vf_top    synth         1_synth.v                    same
+   PASS  vf_top    cts           5_1_cts.odb                  same
+   PASS  vf_top    grt           5_2_grt.odb                  same
+   PASS  vf_top    route         5_3_route.odb                same
+   PASS  vf_top    fill          6_final.odb                  same
+   PASS  vf_top    final         6_final.v                    same
+   PASS  vf_top    gds           6_final.gds                  same
+   PASS  all 39 outputs are the same
+
+The slices of A and B, compared again once B's slice had its fill, final
+netlist, GDS and views, differ only in the global-route database of
+section 3 (``FAIL 1 of 43 outputs differ or are missing``). Both levels
+therefore repeat exactly at eight threads, apart from those 8 bytes, which
+no later stage reads differently.
