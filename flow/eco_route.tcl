@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl    Incremental global and detailed route of the changed nets
+# eco_route.tcl    Global and detailed route of the changed slice
 # ============================================================================
 
 set level $::env(LEVEL)
@@ -17,31 +17,48 @@ file mkdir $reports
 # Global route
 # ----------------------------------------------------------------------------
 
-# The patch took the wires off every net whose pins it changed. Each of
-# those nets has a pin taken off and put back once the incremental route has
-# started, which marks it for the incremental route.
+# ECO_ROUTE_SCOPE "changed" keeps the wires of every net that the change did
+# not touch, and "all" lays every signal net out again. The patch took the
+# wires off every net whose pins it changed. Each of those nets has a pin
+# taken off and put back once the incremental route has started, which marks
+# it for the incremental route.
 set nets [unrouted_nets]
+set scope $::env(ECO_ROUTE_SCOPE)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
-global_route -start_incremental
-foreach net $nets {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+set cleared {}
+if {$scope eq "all"} {
+  # Every net gets new global routes as well. With the frozen wires in place,
+  # the incremental global route of the changed nets left 6,507 overflows,
+  # and the detailed route of every net from those guides 20,330 markers
+  # after its first pass.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared $net
+    }
   }
+  global_route -allow_congestion -congestion_report_file $reports/eco_3_route.congestion.rpt
+} elseif {$scope eq "changed"} {
+  global_route -start_incremental
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/eco_3_route.congestion.rpt
+} else {
+  error "eco_route: ECO_ROUTE_SCOPE is '$scope', neither 'changed' nor 'all'"
 }
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/eco_3_route.congestion.rpt
 puts "eco_route: [llength $nets] nets routed again"
 
 # ----------------------------------------------------------------------------
 # Wires taken off ahead of the detailed route
 # ----------------------------------------------------------------------------
 
-# ECO_ROUTE_SCOPE "changed" keeps the wires of every net that the change did
-# not touch; "all" takes the wires off every signal net and keeps the global
-# routes, so that the detailed router lays the whole slice out again from
-# them. flow/eco_route_clear.txt names pins at which an earlier route of
+# flow/eco_route_clear.txt names pins at which an earlier route of
 # this stage stopped with DRT-1231: their nets, and the other nets of their
 # instances, lose their wires before the first attempt (wires_off_pins
 # below).
@@ -82,18 +99,6 @@ proc wires_off_pins {pins} {
   return $cleared
 }
 
-set scope $::env(ECO_ROUTE_SCOPE)
-set cleared {}
-if {$scope eq "all"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend cleared $net
-    }
-  }
-} elseif {$scope ne "changed"} {
-  error "eco_route: ECO_ROUTE_SCOPE is '$scope', neither 'changed' nor 'all'"
-}
 set pins {}
 set stream [open flow/eco_route_clear.txt r]
 foreach line [split [read $stream] \n] {

@@ -231,6 +231,38 @@ it. The following table gives every run so far and names its record.
      - 0
      - 0
      - 3,491.6 um2, ``clk`` skew 34.3 ps
+   * - top and slice build B, commit d6cf9bb, sign-off at f24e907 (``runs/repeatability.rst``, section 4; ``runs/signoff.rst``, section 1)
+     - sign-off of both levels, PASS, record compared
+     - +29.6 ps top, +62.3 ps slice, sign-off
+     - 0.0 ps
+     - +7.5 ps top, +9.0 ps slice, sign-off
+     - 0
+     - 0
+     - every stage the same as build A, but 8 bytes of the slice's global route database
+   * - slice ECO placement in two rounds on build A, commit dd5dcd9 (``runs/vf_slice_eco.rst``, section 7)
+     - ECO placement
+     - +1.4 ps slow, placement parasitics
+     - 0.0 ps
+     - +10.0 ps fast, placement parasitics
+     - 6,507 for the changed nets among the frozen wires
+     - not run
+     - 3,332 cells added, 0 frozen cells moved, bins up to 95% full
+   * - slice ECO route of the changed nets on that placement (``runs/vf_slice_eco.rst``, section 8)
+     - ECO route, crashed at the end of pass 3
+     - not reached
+     - not reached
+     - not reached
+     - as above
+     - 1,118 after pass 3
+     - 4,717 nets routed again
+   * - slice ECO route of every net from the old guides, commit 91fde84 (``runs/vf_slice_eco.rst``, section 9)
+     - ECO route, stopped in pass 2
+     - not reached
+     - not reached
+     - not reached
+     - as above
+     - 4,612 after pass 1
+     - every net routed again
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -246,10 +278,9 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 =============
 
 The late change of the Tacora-VF specification, section 13, has run on the
-routed slice through its ECO placement only, and its route stopped twice
-on a pin without access point.
-Build B's top, the comparison of the tops and the sign-off of the changed
-design have not run.
+routed slice through its ECO placement only. Its routes stopped or crashed,
+because the placement packs the new cells into bins of up to 95%
+utilization, and the sign-off of the changed design has not run.
 The DRC deck of the sign-off command ran on a sample of each die's windows.
 The bench results and the throughput figures are given in the Tacora-VF
 specification, sections 2 and 5.

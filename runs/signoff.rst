@@ -243,6 +243,28 @@ survivors:
        for two edges, and the flag's own clear then acts as the reset would.
        No port shows it.
 
+Build B, the second clean clone of commit 5fba67f (Tacora-VF repeatability
+runs, sections 3 and 4), was moved to commit f24e907 once its top had been
+built with the same flow as A's rebuilt top, and the sign-off command ran
+on both levels without ``--record``, at four jobs, so that each run was
+compared with the record. Both passed, with every recorded figure equal:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 658 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 2918 s
+   PASS  mutants      2 of 2 items passed, 2953 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first top run had been started before the slice's and gave ``ERROR``
+on ``ir``, which reads the slice's sign-off report, since that report did
+not yet exist in B's folder. It was stopped, and the top ran again after
+the slice.
+
 2 Clean-checkout run
 ====================
 

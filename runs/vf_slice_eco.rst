@@ -261,16 +261,199 @@ kind costs the whole route again. Whether DRT-1231 comes back on other
 frozen nets that the router rips up, and whether a route of every net from
 the guides would avoid it, is not known.
 
-7 Not run or not met
-====================
+7 Placement repaired in two rounds
+==================================
 
-* The route on the frozen ``6_final.odb`` stopped twice in its third pass
-  on DRT-1231 (section 6). The repair on extracted parasitics, swap, fill,
-  final netlist, GDS and views have not run once.
-* Setup misses by 41.8 ps on placement parasitics at one endpoint before
-  routing, on the frozen start. Timing on extracted parasitics is not known.
-* The route of the change is nearly a route of the whole slice: 4,695 nets
-  and about 2 hours on a shared machine before its stop. Whether a route of
-  every net from the global guides would be quicker was not tried.
-* Timing, DRC, LVS, drop and the other layout checks of the sign-off were not
-  run on the changed slice.
+The setup miss of section 6 was traced on placement parasitics stage by
+stage. After the first setup repair and the return of the 19 widened frozen
+cells to their old masters, the flow's own report read +5.1 ps, but the
+timing graph had not seen the masters swapped back in the database. Once the
+parasitics were estimated again the path read -41.8 ps. It runs through the
+frozen inverter ``_20775_`` (INVx2, SLVT), to which the patch gave 41 loads
+(46.2 fF, 264.6 ps of slew, 159.5 ps of delay):
+
+.. code-block:: text
+
+       7   17.0  128.5   44.8  499.0 v _20774_/Y (AOI21x1_ASAP7_75t_SL)
+      41   46.2  264.6  159.5  658.5 ^ _20775_/Y (INVx2_ASAP7_75t_SL)
+      18   15.7   88.3  119.4  777.9 ^ place1748/Y (BUFx3_ASAP7_75t_R)
+                               -41.8   slack (VIOLATED)
+
+The ten slew violations that were left were hold cells of the new scan
+connections, driving long wires to scan inputs (``u_regs.release_command``
+at 342.6 ps against 320 ps, for example).
+
+The placement stage (commit dd5dcd9) now repairs in two rounds. In each
+round, the frozen cells that the repair widened take their old masters back,
+the parasitics are estimated again, and the slew and setup repairs run once
+more with those cells held (dont_touch), so that they buffer and size the
+new logic instead. Hold repair and legalization follow, and the second round
+repairs what the first round's legalization left.
+
+.. list-table:: ECO placement on the frozen 6_final.odb of build A
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - One round (section 6)
+     - Two rounds (dd5dcd9)
+   * - Setup WNS at SS, placement parasitics
+     - -41.8 ps
+     - +1.4 ps
+   * - Hold WNS at SS and FF
+     - +11.0 ps, +10.0 ps
+     - +11.0 ps, +10.0 ps
+   * - Slew violations
+     - 10
+     - 0
+   * - Repair cells added
+     - 414
+     - 436
+   * - Frozen cells moved, resized (same width)
+     - 0, 8
+     - 0, 10
+
+8 Routes of the changed nets alone
+==================================
+
+The route stage then ran on the two-round placement at eight threads, with
+the wires of the flip-flop of the earlier DRT-1231 stop taken off first
+(``flow/eco_route_clear.txt``, four nets). Its incremental global route took
+4,717 nets, and the detailed route's passes gave the following markers.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18646.    (pass 0, 33.5 min)
+   [INFO DRT-0199]   Number of violations = 4219.     (pass 1, 28.8 min)
+   [INFO DRT-0199]   Number of violations = 3146.     (pass 2, 16.6 min)
+       Completing 100% with 1118 violations.          (pass 3, 21.3 min)
+   Error: req_data[18] 1 pin not visited #guides = 3
+   Error: checkConnectivity break, net req_data[18]
+   Segmentation fault
+
+The stop in pass 2 did not come back, but the router crashed at the end of
+pass 3 in its connectivity check of a frozen input net, about two hours in.
+The following table compares the three routes of the changed nets alone with
+the full route of the frozen slice.
+
+.. list-table:: Markers after each pass
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Route
+     - Pass 0
+     - Pass 1
+     - Pass 2
+     - Pass 3
+   * - Frozen slice, every net (route stage)
+     - 8,389
+     - 1,111
+     - 727
+     - 19
+   * - Changed nets, one-round placement (twice)
+     - 18,717
+     - 4,246
+     - stopped on DRT-1231
+     -
+   * - Changed nets, two-round placement
+     - 18,646
+     - 4,219
+     - 3,146
+     - 1,118, then a crash
+
+A route of the changed nets alone leaves the frozen wires over the new cells
+in place, and the router spends its first passes on the shorts between
+them: pass 0 leaves more than twice the markers of a route of every net, and
+each later pass removes fewer of them. 1,757 frozen nets have M2 wires over
+the new cells (counted on ``eco_2_place.odb``). Taking those wires off ahead
+of the route would cut the shorts while keeping the count of rerouted frozen
+nets under the goal, but it has not been tried.
+
+The route stage now routes every signal net again from the guides
+(``ECO_ROUTE_SCOPE = all``, commit 91fde84), as the frozen flow's own
+repair does (``flow/eco.tcl``). This gives up the specification's target of
+6,000 nets rerouted, since the sign-off command counts every frozen net
+whose wires differ from the frozen slice's.
+
+9 Route of every net from the old guides
+========================================
+
+The route stage was then run with every signal wire taken off after the
+incremental global route (commit 91fde84), so that the changed nets had new
+guides and every other net its frozen one. The first pass left 20,330
+markers (8,389 in the frozen slice's full route) and the second 4,612, with
+most on M2 to M4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0      0   1166      0    429      0
+   Short                0      1   1721    140   2163     64    563     27     66
+   eolKeepOut           0      0   2949      0   1702      0   2267      0    183
+
+The run was stopped in its third pass. The guides of the changed nets came
+from an incremental global route that saw the frozen wires as obstacles. The
+same global route run apart on the placed change reported 6,507 overflows
+(827 on M2, 1,723 on M3, 1,317 on M4, 2,108 on M5 and 532 on M6), all of
+them within x = 20 to 60 um and y = 40 to 100 um of the slice:
+
+.. code-block:: text
+
+   overflow by 10 x 20 um bin (x to the right, y upward)
+   y  80-100      0     0     1    81    87    87    39
+   y  60- 80      0     0   622   954   469   380    56
+   y  40- 60    107    99   925  1138   749   479   191
+   y  20- 40      0     0     2    33     2     6     0
+               x 0+  x 10+  x 20+  x 30+  x 40+  x 50+  x 60+
+
+10 Cause: the change is packed into a few bins
+==============================================
+
+The placement stage legalizes each new cell at the free site nearest to the
+mean place of its connections. The change's cones connect to the in-flight
+records and the update logic, so most of the 3,332 new and repair cells
+went into the same few bins. Cell area over bin area of the placed change,
+with the new cells' share in parentheses, gives the following map (10 x 20
+um bins, x = 50 um and beyond is the SRAM column):
+
+.. code-block:: text
+
+   y 80   60%(  1)   60%(  1)   65%(  5)   73%( 16)   61%( 16)    2%(  0)
+   y 60   59%(  4)   60%(  1)   72%( 16)   93%( 40)   67%( 16)    2%(  0)
+   y 40   53%(  1)   53%(  2)   84%( 33)   95%( 47)   60%( 21)    3%(  0)
+   y 20   47%(  0)   50%(  0)   51%(  1)   47%(  4)   39%(  1)    2%(  0)
+          x 0+       x 10+      x 20+      x 30+      x 40+      x 50+
+
+The bins at x = 30 to 40 um reach 93% and 95%, against 74% at most in the
+frozen slice, and no router can lay out every net there. The routes of
+sections 8 and 9 failed on this placement, not on the scope of the route.
+
+A first trial on a copy of the patched database, with two sites of
+placement padding on each side of every new cell during legalization,
+brought the worst bins to 81% and 79%, with the new cells moved 6.9 um
+(median) and 18.2 um at most from their first place, setup +3.1 ps, hold
++11.3 ps and +10.0 ps and no slew violation on placement parasitics. An
+incremental global placement of the new cells at a target density of 75%
+spread them much further (48.5 um median, 127.8 um at most, 770 repair
+cells and 82 slew violations left), since it fills the empty channels of
+the SRAM column, and was set aside.
+
+11 Not run or not met
+=====================
+
+* No route of the placed change has finished. Three routes of the changed
+  nets alone stopped twice on DRT-1231 and crashed once, and a route of
+  every net from the old guides was stopped in its third pass with 4,612
+  markers after pass 1 (sections 6, 8 and 9). The repair on extracted
+  parasitics, swap, fill, final netlist, GDS and views have not run on the
+  frozen start, and the sign-off command has not run on the changed slice
+  or on the top with it.
+* The route stage now takes every wire off and routes every net globally
+  again before the detailed route (``ECO_ROUTE_SCOPE = all``). It was
+  started once on the placement of section 7 and stopped in its global
+  route, whose overflow on that placement is not known. A route of every
+  net cannot meet the target of 6,000 nets rerouted.
+* The placement stage still packs the new cells as section 10 shows. The
+  padding and density trials of section 10 were judged on placement
+  parasitics and by the time their global routes took, and have not been
+  taken into the stage.

@@ -13,25 +13,25 @@ times, and the top `vf_top`.
 
 ![Routed slice of build A (commit 5fba67f): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_route.png)
 
-**Status: the frozen design is signed off at both levels in build A; the late
-change is not, and release 1.0 is not made.** Before build A, the last build
-that passed the sign-off command at both levels was the clean-checkout build
-of commit e16f93f (slice run 7, top run 6). Since
-then the top's clock trees are balanced leaf by leaf and on the global
-routes, the arbiter no longer bypasses its queue for the south slices, and
-`make signoff` compares each run with `runs/signoff.csv`. In build A, a clean
-build of commit 5fba67f, the slice passed the sign-off command, with the
-record written and then compared. Its top failed one clock pin's slew (63.6
-ps at TT against 60 ps), was built again from its tree stage with the fix of
-commit e6b4c95, and then passed (`SIGNOFF PASS vf_top`, record written).
-Flat timing of build A meets every path with every pin group within its
-share, and misses two clock targets (the slices' skew by 1.0 ps and their
-offset from the top by up to 13.9 ps). The repeat build B
-matches A through the slice's ECO and swap stages, except 8 bytes of the
-global-route database that no later stage reads; its top is not yet built. The late change of specification section 13
-is specified, reviewed, modelled, and verified in simulation on its patched
-RTL at both levels; its ECO on the routed slice is placed, and its route
-stopped twice on a pin without access point. Open items are listed in `signoff/pending`.
+**Status: the frozen design is signed off at both levels; the late change
+is not, and release 1.0 is not made.** In build A, a clean build of commit
+5fba67f, the slice passed the sign-off command, with the record written and
+then compared. Its top failed one clock pin's slew (63.6 ps at TT against
+60 ps), was built again from its tree stage with the fix of commit e6b4c95,
+and then passed (`SIGNOFF PASS vf_top`, record written). Build B, a second
+clean clone built the same way, is the same as build A at every stage of
+both levels except 8 bytes of the slice's global-route database, and the
+sign-off command passed on both of its levels with the record compared
+(checkout f24e907). Flat timing of build A meets every path with every pin
+group within its share, and misses two clock targets (the slices' skew by
+1.0 ps and their offset from the top by up to 13.9 ps). The late change of
+specification section 13 is specified, reviewed, modelled, and verified in
+simulation on its patched RTL at both levels. Its ECO on the routed slice
+is placed with setup, hold and slew met on placement parasitics, but no
+route of it has finished: the new cells are packed into bins of up to 95%
+utilization, where three routes of the changed nets stopped or crashed and
+a route of every net did not converge (`runs/vf_slice_eco.rst`). Open items
+are listed in `signoff/pending`.
 
 ![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
@@ -62,7 +62,9 @@ commit 5fba67f.
 | Cells | slice 44,000, top 28,000 (limits) | slice 20,748, top 15,382 (synthesis) | sign-off `size`, build A | 5fba67f |
 | Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` | 5fba67f |
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | slice PASS (record compared); top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew) | `runs/signoff.rst` | 5fba67f; e6b4c95 |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS | build A: slice PASS (record compared), top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew); build B: both levels PASS with the record compared | `runs/signoff.rst` | 5fba67f; e6b4c95; f24e907 |
+| Repeatability, two clean builds at eight threads | the same outputs | every stage of both levels the same, but 8 bytes of the slice's global-route database | `scripts/compare_builds.py`, builds A and B; `runs/repeatability.rst` | 5fba67f; d6cf9bb |
+| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | placed: 3,332 cells added, none moved, setup +1.4 ps, hold +10.0 ps, no slew violation on placement parasitics; not routed | `make vf_slice_eco-place`, build A | dd5dcd9 |
 | Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
 
 ## Tools
@@ -101,7 +103,7 @@ placement on the slice's clock tree stage (`make ci-eco`). CI runs it through
 | `make record` | the sign-off command with `--record` on the configurations in `RECORD` (all four by default), after a deliberate change of the figures, whose commit gives the reason |
 | `make check-targets` | channel width, summed drop, utilization, SLVT share and the clock targets of both levels |
 | `make eco-src` | the late change's patches in `eco/` applied to a copy of the sources in `build/eco/src` |
-| `make vf_slice_eco` | the late change as an ECO on the routed slice, in `build/vf_slice_eco/` |
+| `make vf_slice_eco` | the late change as an ECO on the routed slice, in `build/vf_slice_eco/` (`ECO_ROUTE_SCOPE` = `all`, the default, routes every net again; `changed` routes the changed nets alone) |
 | `make ci-eco` | the ECO's synthesis, patch and placement on a copy of the slice's `5_1_cts.odb`, which stands in for the routed slice, in `build/ci_eco/`, with the check that every new cell is placed and no frozen cell moved or removed |
 | `make vf_top_eco-views` | the signed-off top timed with the changed slice's views, with its netlist, parasitics and GDS, in `build/vf_top_eco/vf_top/` |
 | `make flat-timing-eco`, `make check-targets-eco` | flat timing with the budget table, and the target script, on the changed design |
