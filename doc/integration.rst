@@ -263,13 +263,17 @@ clock tree needs only the latency of the Liberty model at the ``clk`` pin.
 ========
 
 Both levels of build A are signed off: the slice of commit 5fba67f, and the
-top built again from its tree stage with the flow of commit e6b4c95. Flat
+top built again from its tree stage with the flow of commit e6b4c95. A
+second clean build, B, is the same at every stage of both levels, but 8
+bytes of the slice's global-route database, and passes the sign-off command
+at both levels with its figures equal to the record. Flat
 timing of build A meets every path in both modes at SS and FF with every
 pin group within its share, as section 8 gives, and misses the clock targets
 for the slices' skew and offset. The late change (specification, section 13) is specified, reviewed,
 modelled and verified in simulation on its patched RTL at both levels. Its
-ECO on the routed slice has been placed but not yet routed, so no
-view of the changed slice exists. The software rule of section 4 for the
+ECO on the routed slice has been placed but not routed, because the new
+cells are packed too densely at one place of the slice, so no view of the
+changed slice exists. The software rule of section 4 for the
 release of the hold applies to the changed design only. The power and
 IR-drop figures in these notes rest on the typical-only SRAM model and are
 estimates.
