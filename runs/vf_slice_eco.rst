@@ -428,15 +428,57 @@ The bins at x = 30 to 40 um reach 93% and 95%, against 74% at most in the
 frozen slice, and no router can lay out every net there. The routes of
 sections 8 and 9 failed on this placement, not on the scope of the route.
 
-A first trial on a copy of the patched database, with two sites of
-placement padding on each side of every new cell during legalization,
-brought the worst bins to 81% and 79%, with the new cells moved 6.9 um
-(median) and 18.2 um at most from their first place, setup +3.1 ps, hold
-+11.3 ps and +10.0 ps and no slew violation on placement parasitics. An
-incremental global placement of the new cells at a target density of 75%
-spread them much further (48.5 um median, 127.8 um at most, 770 repair
-cells and 82 slew violations left), since it fills the empty channels of
-the SRAM column, and was set aside.
+A global route of every net on this placement, with all wires taken off,
+had not ended after 62 minutes in its overflow iterations, against 43
+seconds for the frozen slice, and was stopped.
+
+Three trials ran on copies of the patched database, judged on placement
+parasitics and at global route. None of them has been taken into the
+stage. The following table gives them.
+
+.. list-table:: Placement trials of the change
+   :header-rows: 1
+   :widths: 28 18 18 12 12 12
+
+   * - Trial
+     - Worst bins
+     - New cells moved, median and largest
+     - Setup, SS
+     - Slew violations
+     - Full global route
+   * - As placed (section 7)
+     - 95%, 93%
+     - 3.6 um, 13.3 um
+     - +1.4 ps
+     - 0
+     - not ended after 62 min
+   * - Two sites of padding on each side of every new cell
+     - 81%, 79%
+     - 6.9 um, 18.2 um
+     - +3.1 ps
+     - 0
+     - not ended after 49 min
+   * - Four sites of padding
+     - 74%, 72%
+     - 10.4 um, 44.2 um
+     - +0.1 ps
+     - 17
+     - not ended after 42 min
+   * - Incremental global placement of the new cells, target density 75% or 90%
+     - not measured
+     - 48.5 um, 127.8 um
+     - +0.3 ps
+     - 82
+     - no overflow in 5 min 25 s, 309,768 um of wire
+
+Hold was +10.0 ps at FF in every trial. The global placement gave the same
+result at both target densities. It spreads the new cells into the empty
+channels of the SRAM column and needs 770 repair cells, so its global route
+ends without overflow, but with 45% more wire than the frozen slice's
+(214,099 um) and with the new cells far from the logic that they join.
+Padding keeps the cells near their logic but leaves the global route in its
+overflow iterations. A placement between the two, which spreads the new
+cells only out of the full bins, has not been tried.
 
 11 Not run or not met
 =====================
@@ -454,6 +496,7 @@ the SRAM column, and was set aside.
   route, whose overflow on that placement is not known. A route of every
   net cannot meet the target of 6,000 nets rerouted.
 * The placement stage still packs the new cells as section 10 shows. The
-  padding and density trials of section 10 were judged on placement
-  parasitics and by the time their global routes took, and have not been
-  taken into the stage.
+  padding and global placement trials of section 10 were judged on
+  placement parasitics and at global route, and none has been taken into
+  the stage. The padding trials' global routes were stopped before they
+  ended, so their overflow is not known.

@@ -30,7 +30,8 @@ simulation on its patched RTL at both levels. Its ECO on the routed slice
 is placed with setup, hold and slew met on placement parasitics, but no
 route of it has finished: the new cells are packed into bins of up to 95%
 utilization, where three routes of the changed nets stopped or crashed and
-a route of every net did not converge (`runs/vf_slice_eco.rst`). Open items
+a route of every net from the old guides was stopped with 4,612 markers
+after its second pass (`runs/vf_slice_eco.rst`). Open items
 are listed in `signoff/pending`.
 
 ![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
