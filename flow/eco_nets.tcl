@@ -118,3 +118,42 @@ proc keep_locked_widths {masters} {
   }
   return $reverted
 }
+
+# One round of repair with the frozen cells held: slew, setup and hold on
+# the parasitics given (placement or global_routing), with no legalization.
+# A frozen cell that the repair made wider cannot be legalized in its place
+# and takes its old master back; the slew and setup repairs then run again
+# with those cells held, so that they buffer and size the new logic
+# instead. Returns the number of widenings taken back.
+proc repair_held {locked_masters parasitics} {
+  global level
+  set block [ord::get_db_block]
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  set widened {}
+  dict for {name master} $locked_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master &&
+        [[$inst getMaster] getWidth] != [$master getWidth]} {
+      lappend widened $inst
+    }
+  }
+  # The timing graph does not see a master that the database swaps back
+  # until the parasitics are estimated again
+  set reverted [keep_locked_widths $locked_masters]
+  estimate_parasitics -$parasitics
+  if {$reverted} {
+    foreach inst $widened {
+      $inst setDoNotTouch 1
+    }
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    foreach inst $widened {
+      $inst setDoNotTouch 0
+    }
+  }
+  repair_hold constraints/$level.func.sdc
+  incr reverted [keep_locked_widths $locked_masters]
+  estimate_parasitics -$parasitics
+  return $reverted
+}

@@ -33,6 +33,28 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# The patch puts each new cell at the middle of the cells that it connects.
+# Legalized from there, the new cells filled bins of 10 x 20 um to 95% and
+# 93% (x 30 to 40 um, y 40 to 80 um), against 74% at most in the frozen
+# slice, and a global route of every net on that placement had 1,978
+# overflows after five passes and had not ended after 62 minutes. Padding
+# of two and four sites on each new cell took the bins to 81% and 74%, but
+# their global routes still overflowed (1,227 and 2,008 after five passes).
+# Placed by an incremental global placement around the locked frozen cells,
+# with no more wire (203,280 um of half-perimeter, against 201,007 um from
+# the middles and 122,322 um in the frozen slice), the new cells spread over
+# the free space of the logic area, no bin exceeds 78%, and a global route
+# of every net ended with no overflow. The target density (0.75 and 0.9
+# gave the same placement) only bounds the spreading.
+source flow/load.tcl
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
+foreach inst [$block getInsts] {
+  if {[eco_added $inst]} {
+    $inst setPlacementStatus NONE
+  }
+}
+global_placement -incremental -routability_driven -density 0.75 -skip_io
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -44,7 +66,6 @@ detailed_placement
 # 1,701 slew violations. They are repaired here on placement parasitics.
 # The frozen cells stay locked, so that the repair's buffers and the cells
 # that it resizes are legalized around them.
-source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 estimate_parasitics -placement
@@ -54,54 +75,20 @@ foreach line [timing_lines] {
 set locked_masters [masters_of $locked]
 source flow/hold_repair.tcl
 
-# One round of repair. A frozen cell that the repair made wider cannot be
-# legalized in its place and takes its old master back; the slew and setup
-# repairs then run again with those cells held, so that they buffer and size
-# the new logic instead.
-proc repair_round {round locked_masters} {
-  global level
-  set block [ord::get_db_block]
-  repair_design
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
-  set widened {}
-  dict for {name master} $locked_masters {
-    set inst [$block findInst $name]
-    if {[$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
-      lappend widened $inst
-    }
-  }
-  # The timing graph does not see a master that the database swaps back
-  # until the parasitics are estimated again
-  set reverted [keep_locked_widths $locked_masters]
-  estimate_parasitics -placement
-  if {$reverted} {
-    foreach inst $widened {
-      $inst setDoNotTouch 1
-    }
-    repair_design
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
-    foreach inst $widened {
-      $inst setDoNotTouch 0
-    }
-  }
-  repair_hold constraints/$level.func.sdc
-  incr reverted [keep_locked_widths $locked_masters]
-  estimate_parasitics -placement
-  detailed_placement
-  estimate_parasitics -placement
-  foreach line [timing_lines] {
-    puts "eco_place: round $round, $reverted frozen cells take their old width back, $line"
-  }
-  return $reverted
-}
-
 # The second round repairs what legalization of the first one's cells gave.
 # Without the held repair, the path to u_ingress.u_head_gate's clock gate was
 # left at -41.8 ps, behind a frozen inverter to which the change gave 41
 # loads, with 10 slew violations: the repair had met it by widening frozen
 # cells, which then took their old masters back unseen by the timing graph.
-set reverted [repair_round 1 $locked_masters]
-incr reverted [repair_round 2 $locked_masters]
+set reverted 0
+foreach round {1 2} {
+  incr reverted [repair_held $locked_masters placement]
+  detailed_placement
+  estimate_parasitics -placement
+  foreach line [timing_lines] {
+    puts "eco_place: round $round, $line"
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

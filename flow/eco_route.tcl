@@ -37,7 +37,39 @@ if {$scope eq "all"} {
       lappend cleared $net
     }
   }
-  global_route -allow_congestion -congestion_report_file $reports/eco_3_route.congestion.rpt
+  pin_access
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/eco_3_route.congestion.rpt
+
+  # Repair on global-route parasitics, as the frozen slice had at this
+  # point (flow/route.tcl), with every placed cell locked and the frozen
+  # cells' widths held, so that only the repair's own cells are legalized
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.func.sdc
+  source flow/hold_repair.tcl
+  estimate_parasitics -global_routing
+  foreach line [timing_lines] {
+    puts "eco_route: global route, before repair, $line"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set reverted [repair_held [masters_of $locked] global_routing]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/eco_3_route.repair.rpt
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  foreach line [timing_lines] {
+    puts "eco_route: global route, after repair ($reverted widenings taken back), $line"
+  }
 } elseif {$scope eq "changed"} {
   global_route -start_incremental
   foreach net $nets {
