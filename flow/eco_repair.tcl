@@ -74,7 +74,15 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
 set locked_masters [masters_of $locked]
 global_route -start_incremental
-repair_design
+# The test control nets are under case analysis, and repair_design sees them
+# only with it lifted, as in the frozen slice's route stage (flow/route.tcl).
+# The placement and route stages of the change repair without lifting it, so
+# the new flip-flops' scan enables are left here: at placement, 82 slew
+# violations, every one of them at a new flip-flop's SE pin (up to 599.7 ps
+# against 320 ps)
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 source flow/hold_repair.tcl
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
@@ -100,18 +108,8 @@ foreach name $changed {
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_4_eco.congestion.rpt
 
-# As in the route stage (flow/eco_route.tcl), ECO_ROUTE_SCOPE "all" lays
-# every signal net out again from the guides, the changed nets' new ones
-# and the others' own
-if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-} elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
-  error "eco_repair: ECO_ROUTE_SCOPE is '$::env(ECO_ROUTE_SCOPE)', neither 'changed' nor 'all'"
-}
+# The route stage laid every net out, so only the nets that the repair
+# changed are routed again, from their new guides, among the others' wires
 detailed_route -output_drc $reports/5_4_eco.drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 set violations [detailed_route_num_drvs]
