@@ -263,6 +263,14 @@ it. The following table gives every run so far and names its record.
      - as above
      - 4,612 after pass 1
      - every net routed again
+   * - slice ECO on the spread placement, commits b14acd8 and d2a63c0, to GDS and sign-off (``runs/vf_slice_eco.rst``, sections 11 to 13)
+     - placement, global route, route of every net, repair, fill
+     - sign-off -1.5 ps
+     - sign-off -12.6 ps (shift, FF)
+     - clock slew 309.7 ps at TT (200 pins), 3 data pins to 331.3 ps
+     - 3,798 cells added, 0 moved
+     - 0 after pass 7, then 0 after the repair
+     - 21,340 nets rerouted; SIGNOFF FAIL
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock

@@ -472,31 +472,259 @@ stage. The following table gives them.
      - no overflow in 5 min 25 s, 309,768 um of wire
 
 Hold was +10.0 ps at FF in every trial. The global placement gave the same
-result at both target densities. It spreads the new cells into the empty
-channels of the SRAM column and needs 770 repair cells, so its global route
-ends without overflow, but with 45% more wire than the frozen slice's
-(214,099 um) and with the new cells far from the logic that they join.
-Padding keeps the cells near their logic but leaves the global route in its
-overflow iterations. A placement between the two, which spreads the new
-cells only out of the full bins, has not been tried.
+result at both target densities. It needs 770 repair cells, and its global
+route ends without overflow, with 45% more wire than the frozen slice's
+(214,099 um). Section 11 gives where it puts the new cells and why the
+other routes did not end; a placement that spreads the new cells only out
+of the full bins has not been tried.
 
-11 Not run or not met
+11 Why the global routes did not end
+====================================
+
+A global route of every net on the padded placement of section 10 (four
+sites), run again with ``-verbose``, showed what the earlier stops had not:
+after its 50 overflow passes, with overflow left, the router takes the
+non-default rule off one clock net and starts another 50 passes.
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 49/50
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_ring_clk
+   [INFO GRT-0102] Start extra iteration 1/50
+
+201 nets of the slice carry the tree's rules, so none of the routes of
+sections 6, 9 and 10 would have ended. To see the overflow, the same global
+route of every net ran on each placement with the rules taken off and five
+overflow passes (scratch runs on copies, four sessions at three threads):
+
+.. list-table:: Global route of every net, rules off, five passes
+   :header-rows: 1
+   :widths: 34 14 14 14 14
+
+   * - Placement
+     - Overflow
+     - Demand
+     - Wire
+     - Half-perimeter wire
+   * - Frozen slice
+     - 0
+     - 274,625
+     - 211,672 um
+     - 122,322 um
+   * - Change as placed (section 7)
+     - 1,978
+     - 473,323
+     - 340,950 um
+     - 201,007 um
+   * - Two sites of padding
+     - 1,227
+     - 483,520
+     - 347,067 um
+     -
+   * - Four sites of padding
+     - 2,008
+     - 513,693
+     - 365,849 um
+     - 230,028 um
+
+The change adds 13% to the slice's cells but 65% to its half-perimeter
+wire: 51,566 um on its 3,332 new nets and 27,391 um on the frozen nets that
+it gives new pins. The cones connect cells that the frozen placement spread
+over the slice. For example, the frozen net ``_01423_``
+(``u_issue.records[3][30]``, four pins within 3 um at x = 8 to 10 um, y = 12
+to 13 um) now also feeds two compare cells at y = 68 and 85 um, and the new
+flip-flops' scan enables join a frozen scan-enable net at y = 130 to 139 um.
+Packing the new cells at the middles of such nets makes the hot bins of
+section 10, and padding only moves the same long wires further out: no
+placement near the middles routes.
+
+The incremental global placement of section 10 spreads the new cells over
+the logic area instead, with the same half-perimeter wire (203,280 um). It
+does not use the SRAM column, as section 10 said: the new cells are 3% to 9%
+of every bin of the logic area and at most 2% of the column's bins. Its
+global route ended without overflow, so the placement stage now uses it
+(commit b14acd8):
+
+.. code-block:: text
+
+   y160   26%(  4)   35%(  6)   31%(  5)   22%(  3)    2%(  2)    1%(  0)
+   y140   68%(  4)   72%(  4)   73%(  4)   68%(  4)   33%(  8)    1%(  0)
+   y120   70%(  5)   77%(  4)   78%(  4)   71%(  6)   58%(  6)    3%(  0)
+   y100   68%(  5)   75%(  5)   73%(  3)   71%(  4)   56%(  7)    2%(  0)
+   y 80   64%(  6)   64%(  5)   65%(  5)   64%(  6)   52%(  7)    2%(  0)
+   y 60   60%(  5)   64%(  6)   62%(  6)   59%(  6)   56%(  6)    3%(  0)
+   y 40   58%(  6)   59%(  8)   58%(  8)   54%(  6)   46%(  7)    3%(  0)
+   y 20   53%(  6)   56%(  6)   56%(  6)   49%(  5)   44%(  5)    2%(  0)
+   y  0   18%(  6)   34%(  9)   35%(  9)   46%(  6)   39%(  7)    2%(  1)
+          x 0+       x 10+      x 20+      x 30+      x 40+      x 50+
+
+The cells move a median 48.5 um from the middles of their connections, which
+says more about the middles than about the placement. The global placer did
+not converge (``GPL-1010`` at 300 iterations, then a divergence and a return
+to its best snapshot at overflow 0.248) and gives the same placement at
+target densities of 0.75 and 0.9.
+
+12 Route of every net on the spread placement
+=============================================
+
+Build A, commit b14acd8, eight threads, from the patch stage's database.
+
+.. list-table:: Placement and route stages
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Placement (``eco_2_place``)
+     - Global route and its repair (``eco_3_route``)
+   * - Setup, SS
+     - -701.8 ps before repair, +0.3 ps after
+     - -35.1 ps before repair, +3.7 ps after
+   * - Hold, SS and FF
+     - +11.0 ps, +10.0 ps
+     - +14.8 ps, +10.1 ps (FF -29.5 ps before repair)
+   * - Slew violations
+     - 82
+     - 149 before repair, 92 after
+   * - Repair cells added
+     - 770
+     - 90
+   * - Frozen cells moved
+     - 0
+     - 0
+
+The global route of every net, after pin access, had no overflow after 47
+s, with 310,596 um of wire on 28,970 nets.
+
+Every slew violation left at placement is at a new flip-flop's scan enable
+pin (82 of 82, up to 599.7 ps against 320 ps, ``report_check_types
+-max_slew`` on ``eco_2_place.odb``). The scan enable is under case analysis
+in the functional SDC, and ``repair_design`` sees its nets only with it
+lifted, which the frozen slice's route stage does (``flow/route.tcl``) and
+the ECO's repairs did not. This was found with the detailed route running,
+and a fix in the placement stage would have meant another route of every
+net, so the repair stage on extracted parasitics lifts the case analysis
+instead and routes only the nets that it changes (commit d2a63c0).
+
+The detailed route of every net from these guides ended with no marker
+after its eight passes, in 2 h 32 min at eight threads (the frozen slice's
+full route: 2 h 20 min):
+
+.. list-table:: Markers after each pass
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11 11
+
+   * - Route
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5 and 6
+     - 7
+   * - Frozen slice (route stage)
+     - 8,389
+     - 1,111
+     - 727
+     - 19
+     - 6
+     - 6
+     - 0
+   * - Change, every net, spread placement
+     - 12,017
+     - 1,904
+     - 1,285
+     - 66
+     - 26
+     - 16
+     - 0
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 16:37:08, elapsed time = 02:31:35, memory = 13663.32 (MB), peak = 15879.25 (MB)
+   eco_route: 0 violations after detailed route
+
+The repair stage read the routed change's extracted parasitics:
+
+.. code-block:: text
+
+   eco_repair: slow  setup WNS     -3.6 ps  TNS       -3.6 ps  hold WNS      9.1 ps  TNS        0.0 ps
+   eco_repair: fast  setup WNS    204.7 ps  TNS        0.0 ps  hold WNS      4.9 ps  TNS        0.0 ps
+   eco_repair: slew violations 140  capacitance violations 0
+   [INFO RSZ-0038] Inserted 20 buffers in 11 nets.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+
+It added 42 cells, routed 75 nets again and left no marker after five
+passes (1,193, then 11 after pass 3, then 0). The swap stage then found
+nothing under the hold guard, and the fill, final netlist, GDS and views
+stages ran. The final stage's own report (``6_final.summary.txt``):
+
+.. code-block:: text
+
+   slow  setup WNS     -1.5 ps  TNS       -1.5 ps  hold WNS      9.8 ps  TNS        0.0 ps
+   fast  setup WNS    204.8 ps  TNS        0.0 ps  hold WNS     10.0 ps  TNS        0.0 ps
+   clk      max latency mean  278.1 ps  range  157.5 to  374.8 ps  skew 217.3 ps
+   clk      clock pin slew at most 315.6 ps (slow corner)
+   slew violations 3  capacitance violations 0
+
+The top with the changed slice's views (``eco_top.tcl``) met timing as
+signed off and was kept: setup +31.0 ps, hold +7.5 ps at FF.
+
+13 Sign-off of the changed slice
+================================
+
+``signoff run signoff/vf_slice_eco.toml -j 12 --record`` on build A at
+commit d2a63c0 (the figures it wrote into runs/signoff.csv were not kept,
+since the run failed):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 158 s
+           fail slew/func/SS: 3 pins over; worst u_issue.line_high[0][57]$_DFFE_PP_/SI 0.3313 ns (at most 0.32), hold5809/Y 0.3291 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed, 171 s
+           fail setup/func/SS: -0.001454 ns (at least 0), u_ingress.front_valid$_SDFF_PN0_/QN to u_ingress.u_head_gate.u_icg/ENA; 1 of 13709 endpoints miss, by 0.001454 ns in all
+           fail hold/shift/FF: -0.01258 ns (at least 0), rst_n to u_regs.arm_command$_SDFF_PN0_/D; 1 of 13701 endpoints miss, by 0.01258 ns in all
+   FAIL  clocks       14 of 16 items passed, 298 s
+           fail slew/func/TT: 309.72 ps (at most 60), u_issue.line_high[2][41]$_DFFE_PP_/CLK; 200 of 6664 pins over
+   FAIL  goals        1 of 3 items passed, 0 s
+           fail cells_added: 3798 (at most 3700)
+           fail nets_rerouted: 21340 (at most 6000)
+   SIGNOFF FAIL vf_slice_eco (not signed off): 25 passed; failed: slack, clocks, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed: frozen (ports, pins, outline, placement and
+clock tree kept), equivalence, lvs, routing, drc, ir, power, crossings,
+bench, gatesim, coverage and mutants.
+
+Causes, read from the reports:
+
+* Clock slew (200 pins, up to 309.7 ps against 60 ps at TT) and the clock
+  skew of 217.3 ps: the patch hangs each new flip-flop on the clock leaf
+  buffer nearest to the place the patch gave it, and the global placement
+  then moved the flip-flops a median 48.5 um away, so their leaf nets are
+  long. The fix is to connect each new flip-flop, after placement, to the
+  nearest leaf buffer of the same clock root and gate, and buffer leaf nets
+  that then exceed the tree's fanout. It needs a new route.
+* Setup -1.5 ps: the path to ``u_ingress.u_head_gate``'s clock gate of
+  section 7, again behind the frozen inverter with the change's loads.
+* Hold in shift at FF, -12.6 ps: ``rst_n`` into the new
+  ``u_regs.arm_command`` flip-flop. The repairs run in the functional mode
+  only, where the reset bypass is off.
+* Data slew, 3 pins up to 331.3 ps: a new flip-flop's scan input on a
+  long chain hop, and a hold buffer after it.
+* Cells added, 3,798 against 3,700: the spread placement needs 770 repair
+  cells, the repair at global route 90 and on extracted parasitics 42.
+* Nets rerouted, 21,340 against 6,000: the route of every net. Both
+  routes of the changed nets alone failed (sections 6 and 8) on the packed
+  placement; one on the spread placement has not been tried.
+
+14 Not run or not met
 =====================
 
-* No route of the placed change has finished. Three routes of the changed
-  nets alone stopped twice on DRT-1231 and crashed once, and a route of
-  every net from the old guides was stopped in its third pass with 4,612
-  markers after pass 1 (sections 6, 8 and 9). The repair on extracted
-  parasitics, swap, fill, final netlist, GDS and views have not run on the
-  frozen start, and the sign-off command has not run on the changed slice
-  or on the top with it.
-* The route stage now takes every wire off and routes every net globally
-  again before the detailed route (``ECO_ROUTE_SCOPE = all``). It was
-  started once on the placement of section 7 and stopped in its global
-  route, whose overflow on that placement is not known. A route of every
-  net cannot meet the target of 6,000 nets rerouted.
-* The placement stage still packs the new cells as section 10 shows. The
-  padding and global placement trials of section 10 were judged on
-  placement parasitics and at global route, and none has been taken into
-  the stage. The padding trials' global routes were stopped before they
-  ended, so their overflow is not known.
+* The changed slice does not sign off (section 13). Each miss needs a new
+  placement or route, and none was run.
+* The top's sign-off with the changed slice was started after the slice's
+  and had not ended when this record was written; its result is not in
+  this record. Flat timing of the changed design, the scan and reset
+  simulations on its netlists, the target scripts and ``make views`` have
+  not run on this build.

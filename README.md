@@ -27,11 +27,14 @@ group within its share, and misses two clock targets (the slices' skew by
 1.0 ps and their offset from the top by up to 13.9 ps). The late change of
 specification section 13 is specified, reviewed, modelled, and verified in
 simulation on its patched RTL at both levels. Its ECO on the routed slice
-is placed with setup, hold and slew met on placement parasitics, but no
-route of it has finished: the new cells are packed into bins of up to 95%
-utilization, where three routes of the changed nets stopped or crashed and
-a route of every net from the old guides was stopped with 4,612 markers
-after its second pass (`runs/vf_slice_eco.rst`). Open items
+is now placed, routed with no marker, filled and streamed to GDS (build A,
+commits b14acd8 and d2a63c0), but it does not sign off: `SIGNOFF FAIL
+vf_slice_eco` on clock slew (200 new flip-flops' clock pins up to 309.7 ps
+against 60 ps, on leaf nets that the placement made long), setup -1.5 ps,
+shift hold -12.6 ps at FF, three data pins' slew, and the goals of cells
+added (3,798 against 3,700) and nets rerouted (21,340 against 6,000), with
+every other check passed (`runs/vf_slice_eco.rst`, sections 11 to 13).
+The top's sign-off with the changed slice has no result yet. Open items
 are listed in `signoff/pending`.
 
 ![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
@@ -65,7 +68,7 @@ commit 5fba67f.
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | build A: slice PASS (record compared), top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew); build B: both levels PASS with the record compared | `runs/signoff.rst` | 5fba67f; e6b4c95; f24e907 |
 | Repeatability, two clean builds at eight threads | the same outputs | every stage of both levels the same, but 8 bytes of the slice's global-route database | `scripts/compare_builds.py`, builds A and B; `runs/repeatability.rst` | 5fba67f; d6cf9bb |
-| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | placed: 3,332 cells added, none moved, setup +1.4 ps, hold +10.0 ps, no slew violation on placement parasitics; not routed | `make vf_slice_eco-place`, build A | dd5dcd9 |
+| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | SIGNOFF FAIL: setup -1.5 ps, shift hold -12.6 ps (FF), clock slew 309.7 ps at TT on 200 pins, 3 data pins to 331.3 ps; 3,798 cells added, 21,340 nets rerouted, 0 moved; routed with 0 markers, DRC, LVS, IR and equivalence pass | sign-off of `vf_slice_eco`, build A; `runs/vf_slice_eco.rst`, section 13 | d2a63c0 |
 | Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
 
 ## Tools
