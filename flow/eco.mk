@@ -16,7 +16,8 @@ ECO_PLACE_TCL  := flow/load.tcl flow/eco_place.tcl flow/eco_nets.tcl flow/hold_r
 ECO_ROUTE_TCL  := flow/load.tcl flow/eco_route.tcl flow/eco_nets.tcl flow/eco_route_clear.txt \
                   flow/hold_repair.tcl
 ECO_REPAIR_TCL := flow/load.tcl flow/eco_repair.tcl flow/eco_nets.tcl flow/extracted.tcl \
-                  flow/extract.tcl flow/hold_repair.tcl flow/stage_report.tcl
+                  flow/extract.tcl flow/hold_repair.tcl flow/stage_report.tcl \
+                  flow/eco_clock.tcl flow/spef_merge.py
 
 # The detailed route of the change keeps the wires of the nets that it did
 # not touch ("changed"), or lays out every signal net again from the global
@@ -28,6 +29,18 @@ ECO_REPAIR_TCL := flow/load.tcl flow/eco_repair.tcl flow/eco_nets.tcl flow/extra
 # (flow/eco.tcl) routes every net again for the same reason.
 export ECO_ROUTE_SCOPE ?= all
 
+# The repair on extracted parasitics. A new register takes a clock leaf
+# within ECO_LEAF_REACH um that has fewer than ECO_LEAF_FANOUT registers, the
+# frozen tree's largest leaf and whose arrival is within ECO_LEAF_SKEW ps of
+# its source's median, or a new leaf buffer (flow/eco_clock.tcl).
+# The setup margin is in ps: the repair's route moves its nets a little, and
+# on build A (d2a63c0) setup went from 0 after the repair to -1.5 ps at
+# sign-off.
+export ECO_LEAF_REACH   ?= 15
+export ECO_LEAF_FANOUT  ?= 20
+export ECO_LEAF_SKEW    ?= 30
+export ECO_SETUP_MARGIN ?= 5
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -36,7 +49,7 @@ $(eval $(call backend_stage,$(ECO_LEVEL),synth,1_synth.v,$(ECO_RTL) flow/synth.t
 $(eval $(call backend_stage,$(ECO_LEVEL),patch,eco_1_patch.odb,$(FROZEN)/6_final.odb $(FROZEN)/1_synth.v $(FROZEN)/4_scan.chains $(ECO_BUILD)/1_synth.v $(ECO_PATCH_TCL),LEVEL=vf_slice FROZEN=$(FROZEN) $(OPENROAD) flow/eco_patch.tcl,MACRO_CELL))
 $(eval $(call backend_stage,$(ECO_LEVEL),place,eco_2_place.odb,$(ECO_BUILD)/eco_1_patch.odb constraints/vf_slice.func.sdc $(ECO_PLACE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_place.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS)))
 $(eval $(call backend_stage,$(ECO_LEVEL),route,eco_3_route.odb,$(ECO_BUILD)/eco_2_place.odb constraints/vf_slice.func.sdc $(ECO_ROUTE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_route.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_ROUTE_SCOPE))
-$(eval $(call backend_stage,$(ECO_LEVEL),repair,5_4_eco.odb,$(ECO_BUILD)/eco_3_route.odb constraints/vf_slice.func.sdc $(ECO_REPAIR_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_repair.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN))
+$(eval $(call backend_stage,$(ECO_LEVEL),repair,5_4_eco.odb,$(ECO_BUILD)/eco_3_route.odb constraints/vf_slice.func.sdc $(ECO_REPAIR_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_repair.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN))
 $(eval $(call backend_stage,$(ECO_LEVEL),swap,5_5_swap.odb,$(ECO_BUILD)/5_4_eco.odb constraints/vf_slice.func.sdc $(SWAP_TCL),LEVEL=vf_slice $(OPENROAD) flow/swap.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD))
 $(eval $(call backend_stage,$(ECO_LEVEL),fill,6_final.odb,$(ECO_BUILD)/5_5_swap.odb constraints/vf_slice.func.sdc $(FILL_TCL),LEVEL=vf_slice $(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) FILL_CELLS))
 $(eval $(call backend_stage,$(ECO_LEVEL),final,6_final.v,$(ECO_BUILD)/6_final.odb constraints/vf_slice.func.sdc $(FINAL_TCL),LEVEL=vf_slice $(OPENROAD) flow/final.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS)))

@@ -7,10 +7,38 @@ set build $::env(BUILD)
 
 source flow/extracted.tcl
 source flow/eco_nets.tcl
+source flow/eco_clock.tcl
 read_extracted $build/eco_3_route.odb $build/eco_4_repair.spef
 
 set block   [ord::get_db_block]
 set reports $build/reports
+set pins_before   [net_pins]
+set places_before [placement_of]
+
+# ----------------------------------------------------------------------------
+# Clock pins of the new registers
+# ----------------------------------------------------------------------------
+
+# Each new register takes the nearest leaf of its clock source
+# (flow/eco_clock.tcl). The leaves whose pins change have no wires until the
+# route below, so they get estimated parasitics in place of the extracted
+# ones: read_spef drops what estimate_parasitics set, and a net that the
+# file leaves out would have no wire at all, so the two are merged into one
+# file (flow/spef_merge.py)
+set rehung [rehang_new_registers $reports/eco_clock.rpt $::env(ECO_LEAF_REACH) \
+  $::env(ECO_LEAF_FANOUT) $::env(ECO_LEAF_SKEW)]
+if {[llength $rehung]} {
+  set stream [open $build/eco_4_rehung.txt w]
+  puts $stream [join $rehung \n]
+  close $stream
+  # One file for each corner: eco_4_estimate_slow.spef and _fast
+  estimate_parasitics -placement -spef_file $build/eco_4_estimate.spef
+  foreach corner {slow fast} {
+    puts [exec python3 flow/spef_merge.py $build/eco_4_repair.spef \
+      $build/eco_4_estimate_$corner.spef $build/eco_4_rehung.txt $build/eco_4_merged_$corner.spef]
+    read_spef -corner $corner $build/eco_4_merged_$corner.spef
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Misses on extracted parasitics
@@ -33,6 +61,9 @@ foreach corner {slow fast} {
 }
 if {[sta::max_slew_violation_count]} {
   lappend misses "slew"
+}
+if {[llength $rehung]} {
+  lappend misses "clock pins of new registers on a nearer leaf ([llength $rehung] leaves changed)"
 }
 if {[llength $misses]} {
   set misses [concat $misses $hold_short]
@@ -62,11 +93,9 @@ if {![llength $misses]} {
 
 # Every placed cell is locked, the ECO's own included, so that only the
 # repair's new and resized cells are legalized
-set pins_before   [net_pins]
-set places_before [placement_of]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::eco_clock_buffers} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -80,13 +109,25 @@ global_route -start_incremental
 # the new flip-flops' scan enables are left here: at placement, 82 slew
 # violations, every one of them at a new flip-flop's SE pin (up to 599.7 ps
 # against 320 ps)
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+proc repair_slew {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+repair_slew
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 source flow/hold_repair.tcl
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_hold constraints/$level.func.sdc
+# A hold cell can drive a long wire: on build A (d2a63c0) hold5809 left
+# u_issue.line_high[0][57]'s scan input at 331.3 ps against 320 ps at SS.
+# Slew is repaired again after hold, and hold once more
+repair_slew
+repair_hold constraints/$level.func.sdc
+foreach line [timing_lines] {
+  puts $report "  after repair: $line"
+  puts "eco_repair: after repair, $line"
+}
 puts "eco_repair: [keep_locked_widths $locked_masters] locked cells take their old width back"
 detailed_placement
 foreach inst $locked {
