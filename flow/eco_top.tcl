@@ -25,9 +25,22 @@ if {[exec cat $frozen_views/vf_slice.lef] ne [exec cat $slice_views/vf_slice.lef
 # Timing with the new views
 # ----------------------------------------------------------------------------
 
-# The top's cells and wires are those of the signed-off top, so its
-# extracted parasitics stand
-read_db $frozen/6_final.odb
+# The top's database is built again from the signed-off top's DEF with the
+# changed slice's abstract, so that it refers to the changed slice's views
+# and not to the frozen ones. Its cells and wires are those of the signed-off
+# top, so its extracted parasitics stand. The core of a database read from a
+# DEF is the box of its rows (0.27 um inside the die at the bottom and 0.32
+# um at the top), where the floorplan had set it to the die; nothing else
+# of the layout differs, and the signed-off top as written would be the
+# same file as the frozen one, which the sign-off command refuses as its own
+# start.
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $::env(VT_FLAVORS) {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $slice_views/vf_slice.lef
+read_def $frozen/6_final.def
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc

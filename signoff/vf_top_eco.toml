@@ -29,11 +29,15 @@ gds   = "build/vf_top_eco/vf_top/6_final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
-# The top is the signed-off top, timed again with the changed slice's views.
-# Its slices keep their outline, pins and abstract, so nothing of the top's
-# own layout may differ.
+# The top is the signed-off top, timed again with the changed slice's views,
+# its database built again from the signed-off top's DEF with the changed
+# slice's abstract (flow/eco_top.tcl). Its slices keep their outline, pins
+# and abstract, so nothing of the top's own layout may differ. The start is
+# the signed-off top's DEF: its database as written is the same file, which
+# the command refuses as its own start, and a database read from a DEF takes
+# the rows' box as its core.
 [frozen]
-start  = "build/vf_top/6_final.odb"
+start  = "build/vf_top/6_final.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the late change is inside the slices, and the top meets timing with their new views as it stands"
 
