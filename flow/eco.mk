@@ -17,7 +17,7 @@ ECO_ROUTE_TCL  := flow/load.tcl flow/eco_route.tcl flow/eco_nets.tcl flow/eco_ro
                   flow/hold_repair.tcl
 ECO_REPAIR_TCL := flow/load.tcl flow/eco_repair.tcl flow/eco_nets.tcl flow/extracted.tcl \
                   flow/extract.tcl flow/hold_repair.tcl flow/stage_report.tcl \
-                  flow/eco_clock.tcl flow/spef_merge.py
+                  flow/eco_clock.tcl flow/spef_merge.py flow/eco_drt.tcl flow/eco_repair_clear.txt
 
 # The detailed route of the change keeps the wires of the nets that it did
 # not touch ("changed"), or lays out every signal net again from the global

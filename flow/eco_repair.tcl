@@ -150,9 +150,14 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_4_eco.congestion.rpt
 
 # The route stage laid every net out, so only the nets that the repair
-# changed are routed again, from their new guides, among the others' wires
-detailed_route -output_drc $reports/5_4_eco.drc.rpt -drc_report_iter_step 10 \
-  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+# changed are routed again, from their new guides, among the others' wires,
+# and those at the pins of flow/eco_repair_clear.txt from their old guides
+source flow/eco_drt.tcl
+set named [eco_wires_off_pins [eco_pins_of_file flow/eco_repair_clear.txt]]
+set cleared [eco_detailed_route $reports/5_4_eco.drc.rpt $reports/5_4_eco $build/logs/repair.log]
+set changed [lsort -unique [concat $changed $named $cleared]]
+puts "eco_repair: [llength $named] nets at the pins of flow/eco_repair_clear.txt and\
+  [llength $cleared] at pins named by the router lost their wires"
 set violations [detailed_route_num_drvs]
 
 set added 0
