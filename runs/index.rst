@@ -264,13 +264,21 @@ it. The following table gives every run so far and names its record.
      - 4,612 after pass 1
      - every net routed again
    * - slice ECO on the spread placement, commits b14acd8 and d2a63c0, to GDS and sign-off (``runs/vf_slice_eco.rst``, sections 11 to 13)
-     - placement, global route, route of every net, repair, fill
+     - placement, global route, route of every net, repair, fill, sign-off FAIL
      - sign-off -1.5 ps
+     - -1.5 ps (one endpoint)
      - sign-off -12.6 ps (shift, FF)
-     - clock slew 309.7 ps at TT (200 pins), 3 data pins to 331.3 ps
-     - 3,798 cells added, 0 moved
+     - 0 (global route of every net)
      - 0 after pass 7, then 0 after the repair
-     - 21,340 nets rerouted; SIGNOFF FAIL
+     - 3,798 cells added, 0 moved, 21,340 nets rerouted; clock slew 309.7 ps at TT (200 pins), 3 data pins to 331.3 ps
+   * - slice ECO repair with the clock hookup, commits aa6bf91 and 938b3ad (``runs/vf_slice_eco.rst``, section 14)
+     - repair stage, detailed route running
+     - +5.2 ps slow, extracted and estimated, before its route
+     - 0.0 ps
+     - +10.0 ps fast, before its route
+     - not recorded
+     - route not ended
+     - 90 cells added by the stage, 30 of them leaf buffers
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -285,10 +293,11 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 2 Not yet run
 =============
 
-The late change of the Tacora-VF specification, section 13, has run on the
-routed slice through its ECO placement only. Its routes stopped or crashed,
-because the placement packs the new cells into bins of up to 95%
-utilization, and the sign-off of the changed design has not run.
+The late change of the Tacora-VF specification, section 13, has been
+placed, routed, filled and streamed to GDS on the routed slice, and its
+first sign-off failed (``runs/vf_slice_eco.rst``, section 13). The repair
+of section 14 had not ended its route when this index was written, and the
+top's sign-off with the changed slice has no result.
 The DRC deck of the sign-off command ran on a sample of each die's windows.
 The bench results and the throughput figures are given in the Tacora-VF
 specification, sections 2 and 5.

@@ -718,13 +718,93 @@ Causes, read from the reports:
   routes of the changed nets alone failed (sections 6 and 8) on the packed
   placement; one on the spread placement has not been tried.
 
-14 Not run or not met
+14 New registers on the clock leaves beside them
+================================================
+
+Build A, commits aa6bf91 and 938b3ad, eight threads, from the route stage's
+database of section 12 (the route stage's inputs
+did not change, so it was not run again).
+
+Cause of the clock misses of section 13, read from the routed database: the
+patch hangs each new register on the leaf buffer nearest to the place that
+the patch gave it, at most four new registers a leaf. The placement then
+moved the new cells, and the 303 new registers came out a median 63.9 um
+from their leaf buffer, at most 167.9 um. ``u_issue.line_high[2][41]``'s
+clock pin had 93.2 ps of wire delay and a slew of 315.6 ps at SS, and
+``u_regs.arm_command``'s 94.2 ps of wire, which is the whole of its shift
+hold miss at FF from ``rst_n``: the input's reference register is clocked
+at 139.7 ps, the new register at 249.8 ps (``report_checks`` in shift, FF,
+on ``6_final.odb``).
+
+The repair stage now hangs each new register, once placed, on the nearest
+leaf of its clock source (``flow/eco_clock.tcl``):
+
+* A leaf is a clock net driven by a buffer that reaches clock pins only.
+* Only leaves whose arrival is within 30 ps of the median arrival of the
+  source's frozen registers count. The ``clk`` port drives a shallow tree
+  (about 130 ps at SS, next to the SRAMs) besides the registers' tree (about
+  270 ps). A first trial by distance alone hung new registers on both and
+  left setup at -37.6 ps and hold at -86.4 ps at SS before repair; with the
+  band, 98 of the port's 123 leaves count.
+* A leaf takes registers up to 20, the frozen tree's largest leaf, and only
+  within 15 um of its buffer. Registers with no such leaf are gathered in
+  groups within 15 um and get a new leaf buffer at their middle, of the
+  nearest leaf's master and fed from that leaf's input net.
+* The changed leaves have no wires until the stage's route, so they get
+  placement estimates merged into the extracted SPEF (``flow/spef_merge.py``,
+  which scales the estimate's FF and KOHM to the extraction's PF and OHM).
+  ``read_spef`` drops what ``estimate_parasitics`` set, and a net left out of
+  the file has no wire at all: in a trial, a moved clock pin then showed no
+  wire delay. The merge fails on a net that the estimate lacks (tried once
+  with a net name that does not exist: exit 1).
+
+Slew is repaired again after hold with the test controls' case analysis
+lifted, since ``hold5809`` of section 13 drove a long scan-input wire, and
+setup is repaired with 5 ps of margin (``ECO_SETUP_MARGIN``), as the repair's
+route had taken setup from 0 to -1.5 ps.
+
+.. code-block:: text
+
+   eco_clock: 303 new registers, 296 hung on another leaf, 30 new leaf buffers, median distance 63.9 um to 7.1 um, largest 19.7 um
+   spef_merge: 93 extracted nets replaced, 30 new, 123 estimated nets written to build/vf_slice_eco/eco_4_merged_slow.spef
+   eco_repair: slow  setup WNS      4.5 ps  TNS        0.0 ps  hold WNS      8.6 ps  TNS        0.0 ps
+   eco_repair: fast  setup WNS    194.1 ps  TNS        0.0 ps  hold WNS     -8.5 ps  TNS      -34.8 ps
+   eco_repair: slew violations 140  capacitance violations 0
+   [INFO RSZ-0038] Inserted 20 buffers in 11 nets.
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   eco_repair: after repair, slow  setup WNS      5.2 ps  TNS        0.0 ps  hold WNS     17.5 ps  TNS        0.0 ps
+   eco_repair: after repair, fast  setup WNS    194.1 ps  TNS        0.0 ps  hold WNS     10.0 ps  TNS        0.0 ps
+   eco_repair: after repair, slew violations 0  capacitance violations 0
+
+These figures are on the merged parasitics, before the stage's route. The
+stage adds 90 cells (30 leaf buffers, 20 slew buffers, 40 hold buffers), so
+cells added will be about 3,846 against the goal of 3,700. The placement
+stage's 770 repair cells stand, and some of its hold buffers were sized for
+the long clock wires that this stage removes; the hookup belongs in the
+placement stage, ahead of its repair, which needs a new route of the slice.
+
+The detailed route of the repaired nets stopped twice on DRT-1231 at frozen
+flip-flops' scan inputs, both in ``u_plru.gen_group[7]``: at
+``group_state[6]`` in pass 2 (1 h 15 min in, commit aa6bf91, which had no
+retry in this stage), and at ``group_state[18]`` in pass 2 of the run with
+the retry of ``flow/eco_drt.tcl`` (commit 938b3ad), which took the wires
+off the first pin's nets before the route (``flow/eco_repair_clear.txt``)
+and the second's after the stop, and routed again.
+
+15 Not run or not met
 =====================
 
-* The changed slice does not sign off (section 13). Each miss needs a new
-  placement or route, and none was run.
-* The top's sign-off with the changed slice was started after the slice's
-  and had not ended when this record was written; its result is not in
-  this record. Flat timing of the changed design, the scan and reset
-  simulations on its netlists, the target scripts and ``make views`` have
-  not run on this build.
+* The route of section 14 had not ended when this record was written, so
+  the changed slice's second sign-off, the top's sign-off with it, flat
+  timing of the changed design, the scan and reset simulations on its
+  netlists, the target scripts and ``make views`` have no result on this
+  build yet.
+* Cells added (about 3,846 against 3,700) and nets rerouted (21,340
+  against 6,000, section 13) miss their goals; see signoff/pending.
+* The top with the changed slice is now a database read from the signed-off
+  top's DEF with the changed slice's abstract (``flow/eco_top.tcl``). A
+  database written from the frozen one is the same file, and the sign-off
+  command refused it as its own start (``ERROR frozen: frozen.start is the
+  final layout itself``). Its frozen check against the DEF passed 7 of 7
+  items in a scratch run (``--only frozen``) on the database of that
+  construction.

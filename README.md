@@ -34,7 +34,15 @@ against 60 ps, on leaf nets that the placement made long), setup -1.5 ps,
 shift hold -12.6 ps at FF, three data pins' slew, and the goals of cells
 added (3,798 against 3,700) and nets rerouted (21,340 against 6,000), with
 every other check passed (`runs/vf_slice_eco.rst`, sections 11 to 13).
-The top's sign-off with the changed slice has no result yet. Open items
+The repair stage now hangs each placed new register on the nearest clock
+leaf of its source and tree depth, with new leaf buffers where none is
+within 15 um (commits aa6bf91 and 938b3ad): on build A, before its route,
+the new registers' median distance to their leaf buffer fell from 63.9 um
+to 7.1 um, and setup was +5.2 ps, hold +10.0 ps at FF and no slew
+violation on estimated parasitics for the changed leaves
+(`runs/vf_slice_eco.rst`, section 14). That route, the second sign-off of
+the changed slice and the top's sign-off with it have no result yet. The
+goals of cells added and nets rerouted are missed and pending. Open items
 are listed in `signoff/pending`.
 
 ![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
