@@ -12,7 +12,8 @@ FROZEN    := $(BUILD_ROOT)/vf_slice
 ECO_RTL    = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
 ECO_PATCH_TCL  := flow/eco_patch.tcl flow/eco_cones.py
-ECO_PLACE_TCL  := flow/load.tcl flow/eco_place.tcl flow/eco_nets.tcl flow/hold_repair.tcl
+ECO_PLACE_TCL  := flow/load.tcl flow/eco_place.tcl flow/eco_nets.tcl flow/hold_repair.tcl \
+                  flow/eco_clock.tcl
 ECO_ROUTE_TCL  := flow/load.tcl flow/eco_route.tcl flow/eco_nets.tcl flow/eco_route_clear.txt \
                   flow/hold_repair.tcl
 ECO_REPAIR_TCL := flow/load.tcl flow/eco_repair.tcl flow/eco_nets.tcl flow/extracted.tcl \
@@ -29,15 +30,21 @@ ECO_REPAIR_TCL := flow/load.tcl flow/eco_repair.tcl flow/eco_nets.tcl flow/extra
 # (flow/eco.tcl) routes every net again for the same reason.
 export ECO_ROUTE_SCOPE ?= all
 
-# The repair on extracted parasitics. A new register takes a clock leaf
-# within ECO_LEAF_REACH um that has fewer than ECO_LEAF_FANOUT registers, the
-# frozen tree's largest leaf and whose arrival is within ECO_LEAF_SKEW ps of
-# its source's median, or a new leaf buffer (flow/eco_clock.tcl).
-# The setup margin is in ps: the repair's route moves its nets a little, and
-# on build A (d2a63c0) setup went from 0 after the repair to -1.5 ps at
-# sign-off.
+# The clock hookup of the new registers runs in the placement stage, ahead
+# of its repair, and again in the repair on extracted parasitics for what
+# that repair moved. A new register takes a clock leaf within
+# ECO_LEAF_REACH um that has fewer than ECO_LEAF_FANOUT registers and whose
+# arrival is within ECO_LEAF_SKEW ps of its source's median, or a new leaf
+# buffer (flow/eco_clock.tcl). The fanout is the frozen tree's largest leaf
+# (20 registers, and 97 of the clk port's 123 leaves have 20) and the four
+# new registers that the patch itself gives a leaf: at 20, in a trial on the
+# slice's tree stage, every in-band leaf was full and 295 of the 303 new
+# registers needed 31 new leaf buffers. Every setup repair of the change
+# keeps ECO_SETUP_MARGIN ps: each later stage's parasitics move the
+# change's paths a little, and on build A (d2a63c0) setup went from 0 after
+# the repair to -1.5 ps at sign-off.
 export ECO_LEAF_REACH   ?= 15
-export ECO_LEAF_FANOUT  ?= 20
+export ECO_LEAF_FANOUT  ?= 24
 export ECO_LEAF_SKEW    ?= 30
 export ECO_SETUP_MARGIN ?= 5
 
@@ -47,8 +54,8 @@ export ECO_SETUP_MARGIN ?= 5
 
 $(eval $(call backend_stage,$(ECO_LEVEL),synth,1_synth.v,$(ECO_RTL) flow/synth.tcl flow/eco_synth.tcl,LEVEL=vf_slice ECO_SRC=$(ECO_SRC) yosys -c flow/eco_synth.tcl,))
 $(eval $(call backend_stage,$(ECO_LEVEL),patch,eco_1_patch.odb,$(FROZEN)/6_final.odb $(FROZEN)/1_synth.v $(FROZEN)/4_scan.chains $(ECO_BUILD)/1_synth.v $(ECO_PATCH_TCL),LEVEL=vf_slice FROZEN=$(FROZEN) $(OPENROAD) flow/eco_patch.tcl,MACRO_CELL))
-$(eval $(call backend_stage,$(ECO_LEVEL),place,eco_2_place.odb,$(ECO_BUILD)/eco_1_patch.odb constraints/vf_slice.func.sdc $(ECO_PLACE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_place.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS)))
-$(eval $(call backend_stage,$(ECO_LEVEL),route,eco_3_route.odb,$(ECO_BUILD)/eco_2_place.odb constraints/vf_slice.func.sdc $(ECO_ROUTE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_route.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_ROUTE_SCOPE))
+$(eval $(call backend_stage,$(ECO_LEVEL),place,eco_2_place.odb,$(ECO_BUILD)/eco_1_patch.odb constraints/vf_slice.func.sdc $(ECO_PLACE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_place.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN))
+$(eval $(call backend_stage,$(ECO_LEVEL),route,eco_3_route.odb,$(ECO_BUILD)/eco_2_place.odb constraints/vf_slice.func.sdc $(ECO_ROUTE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_route.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_ROUTE_SCOPE ECO_SETUP_MARGIN))
 $(eval $(call backend_stage,$(ECO_LEVEL),repair,5_4_eco.odb,$(ECO_BUILD)/eco_3_route.odb constraints/vf_slice.func.sdc $(ECO_REPAIR_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_repair.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN))
 $(eval $(call backend_stage,$(ECO_LEVEL),swap,5_5_swap.odb,$(ECO_BUILD)/5_4_eco.odb constraints/vf_slice.func.sdc $(SWAP_TCL),LEVEL=vf_slice $(OPENROAD) flow/swap.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD))
 $(eval $(call backend_stage,$(ECO_LEVEL),fill,6_final.odb,$(ECO_BUILD)/5_5_swap.odb constraints/vf_slice.func.sdc $(FILL_TCL),LEVEL=vf_slice $(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) FILL_CELLS))

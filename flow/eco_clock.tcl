@@ -10,7 +10,9 @@
 # delay to u_regs.arm_command, which made its hold from rst_n miss by
 # 12.6 ps at FF in shift. Once placed, each new register takes the nearest
 # leaf of the same clock source instead, or a new leaf buffer where no leaf
-# is near enough.
+# is near enough. The placement stage does this ahead of its repair
+# (flow/eco_place.tcl), and the repair stage again for what its own repair
+# moved (flow/eco_repair.tcl).
 
 # The source of a clock net: its port, or the first cell up the tree that is
 # not a buffer (a clock gate)
@@ -35,6 +37,14 @@ proc eco_clock_source {net} {
     }
     set net [[$driver findITerm A] getNet]
   }
+}
+
+# The first free name PREFIX_N, since the placement and repair stages both
+# add clock buffers
+proc eco_clock_name {prefix} {
+  set block [ord::get_db_block]
+  for {set n 1} {[$block findInst ${prefix}_$n] ne "NULL"} {incr n} {}
+  return ${prefix}_$n
 }
 
 proc eco_center {inst} {
@@ -122,12 +132,17 @@ proc eco_leaves_in_band {entries skew} {
 # new leaf buffer at its middle, of the master of the nearest leaf and fed
 # from that leaf's own input net, one level of the tree further down like
 # its neighbours; ::eco_clock_buffers lists them, unplaced until the
-# caller's legalization. Returns the nets whose pins changed; writes the distances
-# before and after to REPORT.
-proc rehang_new_registers {report reach fanout skew} {
+# caller's legalization. A register stays on its own leaf where that leaf
+# is within KEEP um (REACH unless given) and not full. Returns the nets
+# whose pins changed; writes the distances before and after to REPORT.
+proc rehang_new_registers {report reach fanout skew {keep ""}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
+  if {$keep eq ""} {
+    set keep $reach
+  }
   set reach [expr {round($reach * $dbu)}]
+  set keep  [expr {round($keep * $dbu)}]
   set ::eco_clock_buffers {}
   set all_leaves [eco_clock_leaves]
   set leaves [dict create]
@@ -173,6 +188,23 @@ proc rehang_new_registers {report reach fanout skew} {
         lappend before [expr {double(abs($lx - $x) + abs($ly - $y)) / $dbu}]
       }
     }
+    # A register whose own leaf is within KEEP um and not full stays on it:
+    # the placement stage hangs the new registers, and the repair stage's
+    # call then moves only those that are far from theirs
+    set kept 0
+    foreach leaf [dict get $all_leaves $source] {
+      lassign $leaf net driver lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {[$net getName] eq [$old getName] && $distance <= $keep &&
+          [dict get $load [$net getName]] < $fanout} {
+        set kept 1
+      }
+    }
+    if {$kept} {
+      dict incr load [$old getName]
+      lappend after [lindex $before end]
+      continue
+    }
     foreach leaf [dict get $leaves $source] {
       lassign $leaf net driver lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
@@ -201,6 +233,7 @@ proc rehang_new_registers {report reach fanout skew} {
 
   # New leaves for the registers left
   set buffers 0
+  set new_leaves [dict create]
   dict for {source waiting} $far {
     while {[llength $waiting]} {
       lassign [lindex $waiting 0] first_inst first_old fx fy
@@ -234,7 +267,7 @@ proc rehang_new_registers {report reach fanout skew} {
         }
       }
       incr buffers
-      set name "eco_clkleaf_$buffers"
+      set name [eco_clock_name eco_clkleaf]
       set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
       odb::dbIntProperty_create $buffer eco_added 1
       $buffer setLocation $cx $cy
@@ -246,6 +279,7 @@ proc rehang_new_registers {report reach fanout skew} {
       [$buffer findITerm A] connect $parent
       [$buffer findITerm Y] connect $net
       lappend changed [$parent getName] [$net getName]
+      dict lappend new_leaves [$parent getName] $buffer
       foreach item $group {
         lassign $item inst old x y
         set iterm [$inst findITerm CLK]
@@ -258,10 +292,58 @@ proc rehang_new_registers {report reach fanout skew} {
     }
   }
 
+  # A net of the tree that takes three new leaves or more gets a branch
+  # buffer for them instead, a copy of its own driver fed from that
+  # driver's input, so that the new leaves stay at the depth of the others.
+  # In a trial on the slice's tree stage, 10 and 11 new leaf buffers on two
+  # nets of the third level (14 and 9 leaves before) took those nets' slew
+  # at placement from 90 ps to 354 ps at SS, the new registers' clocks
+  # arrived late, and the placement's hold repair left -6.0 ps at FF.
+  set branches 0
+  dict for {parent_name buffers_on} $new_leaves {
+    set parent [$block findNet $parent_name]
+    set driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[llength $buffers_on] < 3 || $driver eq "" ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach buffer $buffers_on {
+      lassign [$buffer getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    incr branches
+    set name [eco_clock_name eco_clkbranch]
+    set branch [odb::dbInst_create $block [$driver getMaster] $name]
+    odb::dbIntProperty_create $branch eco_added 1
+    $branch setLocation [expr {$sx / [llength $buffers_on]}] [expr {$sy / [llength $buffers_on]}]
+    $branch setPlacementStatus PLACED
+    lappend ::eco_clock_buffers $branch
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set grand [[$driver findITerm A] getNet]
+    [$branch findITerm A] connect $grand
+    [$branch findITerm Y] connect $net
+    foreach buffer $buffers_on {
+      set iterm [$buffer findITerm A]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend changed [$grand getName] [$net getName]
+  }
+
   set stream [open $report w]
   puts $stream [format "%-40s %d" "new registers on clock leaves" [llength $registers]]
   puts $stream [format "%-40s %d" "hung on another leaf" $moved]
   puts $stream [format "%-40s %d" "new leaf buffers" $buffers]
+  puts $stream [format "%-40s %d" "new branch buffers" $branches]
   dict for {source entries} $all_leaves {
     if {[llength [dict get $leaves $source]] < [llength $entries]} {
       puts $stream [format "%-40s %d of %d leaves within %s ps" "leaves of $source" \
@@ -274,7 +356,7 @@ proc rehang_new_registers {report reach fanout skew} {
     [eco_median $after] [tcl::mathfunc::max 0 {*}$after]]
   close $stream
   puts "eco_clock: [llength $registers] new registers, $moved hung on another leaf,\
-    $buffers new leaf buffers, median distance [format %.1f [eco_median $before]] um\
+    $buffers new leaf buffers, $branches new branch buffers, median distance [format %.1f [eco_median $before]] um\
     to [format %.1f [eco_median $after]] um, largest [format %.1f [tcl::mathfunc::max 0 {*}$after]] um"
   return [lsort -unique $changed]
 }

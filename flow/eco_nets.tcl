@@ -119,6 +119,26 @@ proc keep_locked_widths {masters} {
   return $reverted
 }
 
+# Slew repair with the test controls' case analysis lifted. The controls
+# are under case analysis in the functional constraints, and repair_design
+# sees their nets only with it lifted, as in the frozen slice's route stage
+# (flow/route.tcl). On build A (b14acd8) the change's placement and route
+# repairs ran without lifting it and left 82 slew violations, every one at
+# a new flip-flop's scan enable pin (up to 599.7 ps against 320 ps).
+proc repair_slew {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
+# Setup repair with ECO_SETUP_MARGIN ps of margin: each later stage's
+# parasitics move the change's paths a little, and on build A (d2a63c0)
+# setup went from 0 after the repair to -1.5 ps at sign-off
+proc repair_setup {} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal
+}
+
 # One round of repair with the frozen cells held: slew, setup and hold on
 # the parasitics given (placement or global_routing), with no legalization.
 # A frozen cell that the repair made wider cannot be legalized in its place
@@ -128,8 +148,8 @@ proc keep_locked_widths {masters} {
 proc repair_held {locked_masters parasitics} {
   global level
   set block [ord::get_db_block]
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  repair_slew
+  repair_setup
   set widened {}
   dict for {name master} $locked_masters {
     set inst [$block findInst $name]
@@ -146,8 +166,8 @@ proc repair_held {locked_masters parasitics} {
     foreach inst $widened {
       $inst setDoNotTouch 1
     }
-    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    repair_slew
+    repair_setup
     foreach inst $widened {
       $inst setDoNotTouch 0
     }

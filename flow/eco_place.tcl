@@ -72,6 +72,23 @@ estimate_parasitics -placement
 foreach line [timing_lines] {
   puts "eco_place: before repair, $line"
 }
+
+# The patch hung each new register on a clock leaf near the place that the
+# patch gave it, and the global placement moves the new cells a median
+# 48.5 um from there. On build A (d2a63c0), with the registers moved to
+# nearer leaves only in the repair stage after the route, the placement's
+# hold buffers had been sized for clock wires of up to 168 um. Each placed
+# new register now takes the nearest leaf of its clock source before the
+# repair (flow/eco_clock.tcl), and the new leaf buffers are legalized with
+# the other new cells.
+source flow/eco_clock.tcl
+rehang_new_registers $reports/eco_place_clock.rpt $::env(ECO_LEAF_REACH) \
+  $::env(ECO_LEAF_FANOUT) $::env(ECO_LEAF_SKEW)
+detailed_placement
+estimate_parasitics -placement
+foreach line [timing_lines] {
+  puts "eco_place: registers on the leaves beside them, $line"
+}
 set locked_masters [masters_of $locked]
 source flow/hold_repair.tcl
 

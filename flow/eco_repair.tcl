@@ -19,14 +19,18 @@ set places_before [placement_of]
 # Clock pins of the new registers
 # ----------------------------------------------------------------------------
 
-# Each new register takes the nearest leaf of its clock source
-# (flow/eco_clock.tcl). The leaves whose pins change have no wires until the
+# The placement stage hung each new register on the nearest leaf of its
+# clock source (flow/eco_clock.tcl). Here a register moves again only where
+# its leaf is more than twice the reach away: a new leaf buffer gathers
+# registers within the reach of the first of them, so that its members can
+# lie up to about twice the reach from the legalized buffer. The leaves
+# whose pins change have no wires until the
 # route below, so they get estimated parasitics in place of the extracted
 # ones: read_spef drops what estimate_parasitics set, and a net that the
 # file leaves out would have no wire at all, so the two are merged into one
 # file (flow/spef_merge.py)
 set rehung [rehang_new_registers $reports/eco_clock.rpt $::env(ECO_LEAF_REACH) \
-  $::env(ECO_LEAF_FANOUT) $::env(ECO_LEAF_SKEW)]
+  $::env(ECO_LEAF_FANOUT) $::env(ECO_LEAF_SKEW) [expr {2 * $::env(ECO_LEAF_REACH)}]]
 if {[llength $rehung]} {
   set stream [open $build/eco_4_rehung.txt w]
   puts $stream [join $rehung \n]
@@ -103,19 +107,10 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
 set locked_masters [masters_of $locked]
 global_route -start_incremental
-# The test control nets are under case analysis, and repair_design sees them
-# only with it lifted, as in the frozen slice's route stage (flow/route.tcl).
-# The placement and route stages of the change repair without lifting it, so
-# the new flip-flops' scan enables are left here: at placement, 82 slew
-# violations, every one of them at a new flip-flop's SE pin (up to 599.7 ps
-# against 320 ps)
-proc repair_slew {} {
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-}
+# Slew with the test controls lifted and setup with margin
+# (flow/eco_nets.tcl)
 repair_slew
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_setup
 source flow/hold_repair.tcl
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_hold constraints/$level.func.sdc
