@@ -791,7 +791,89 @@ the retry of ``flow/eco_drt.tcl`` (commit 938b3ad), which took the wires
 off the first pin's nets before the route (``flow/eco_repair_clear.txt``)
 and the second's after the stop, and routed again.
 
-15 Not run or not met
+15 Clock hookup moved ahead of the placement repair
+===================================================
+
+Section 14 hung the new registers on nearer leaves only in the repair stage
+on extracted parasitics, after the placement had already sized its hold
+repair for clock wires of up to 168 um, and its own route then stopped twice
+on DRT-1231. The build folders of build A were lost with the machine before
+that route ended. Since the next run starts from an empty build folder
+anyway, the hookup was moved to where it belongs (commit abbf069):
+
+* The placement stage (``flow/eco_place.tcl``) hangs each placed new
+  register on the nearest leaf of its clock source after the global
+  placement and before its repair; the new leaf buffers are legalized with
+  the other new cells. The repair stage calls the same procedure again, but
+  moves a register only where its leaf is more than twice the reach away
+  (a new leaf gathers registers within the reach of the first of them, so
+  its members can lie up to about twice the reach from the legalized
+  buffer).
+* Every slew repair of the change lifts the test controls' case analysis,
+  and every setup repair keeps ``ECO_SETUP_MARGIN`` (5 ps), in the
+  placement and route stages as well as the repair stage
+  (``flow/eco_nets.tcl``), so that the scan-enable slews of section 12 are
+  mended before the route instead of after it.
+
+Two more causes were found in trials of the placement stage on the stand-in
+start of ``make ci-eco`` (the slice's ``5_1_cts.odb``, four threads, folders
+outside the build; the figures are of that start, not of the routed slice):
+
+* Every in-band leaf of the ``clk`` port's register tree was full. 97 of its
+  123 leaves have 20 registers, the fanout limit of section 14, so 295 of
+  the 303 new registers needed 31 new leaf buffers. The limit is now 24
+  (``ECO_LEAF_FANOUT``): the frozen tree's 20 and the four new registers
+  that the patch itself gives a leaf.
+* The new leaf buffers were fed from the input net of the nearest leaf. In
+  the trial, 10 and 11 of them landed on two nets of the tree's third level
+  (``clkbuf_3_1__f_clk_regs``, 14 leaves before, and ``clkbuf_3_6``, 9),
+  whose slew at SS went from 90 ps and 81 ps to 354 ps and 324 ps; the new
+  registers' clocks arrived late, and the hold repair added 175 more hold
+  buffers than without the hookup and still left -6.0 ps at FF. A tree net
+  that takes three new leaves or more now gets a branch buffer for them, a
+  copy of its driver fed from that driver's input, so that the new leaves
+  keep the tree's depth. The two branch buffers' inputs saw 96 ps and
+  104 ps, and the third-level nets were back at 91 ps and 82 ps.
+
+.. list-table:: Placement stage on the stand-in start, four threads
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Before (5ead6a2)
+     - Hookup, fanout 20, no branch
+     - Hookup, fanout 24, branches (abbf069)
+   * - New leaf and branch buffers
+     - none
+     - 31, 0
+     - 24, 2
+   * - Median and largest distance to the leaf buffer
+     - 61.8 um, 161.4 um
+     - 7.5 um, 18.2 um
+     - 8.6 um, 16.2 um
+   * - Setup at SS after repair
+     - +0.1 ps
+     - +10.6 ps
+     - +6.8 ps
+   * - Hold at SS and FF after repair
+     - +19.2 ps, +10.0 ps
+     - +16.5 ps, -6.0 ps
+     - +23.6 ps, +10.0 ps
+   * - Slew violations after repair
+     - 77 (new scan enables)
+     - 5 (clock tree nets)
+     - 0
+   * - Repair cells added, leaf and branch buffers included
+     - 739
+     - 945
+     - 760
+
+The worst clock pin slew of the placed trial was 47.2 ps at SS, at a frozen
+register, and the 199 new registers on new leaves had a median clock
+arrival of 304 ps at SS. ``scripts/check_eco_place.py`` passed on the
+placed trial (every new cell placed, no frozen cell moved or removed).
+
+16 Not run or not met
 =====================
 
 * The route of section 14 had not ended when this record was written, so
