@@ -873,6 +873,17 @@ register, and the 199 new registers on new leaves had a median clock
 arrival of 304 ps at SS. ``scripts/check_eco_place.py`` passed on the
 placed trial (every new cell placed, no frozen cell moved or removed).
 
+The route stage's global route and repair of every net, run on that placed
+trial up to its detailed route (a copy of ``flow/eco_route.tcl`` cut before
+it, four threads), went from setup -13.3 ps, hold -17.0 ps at FF and 22
+slew violations to +5.1 ps, +10.0 ps and none, with 68 hold buffers and 8
+other buffers. The stand-in's frozen paths had no repair after its tree
+(an input's hold path to ``u_ingress.port_word[38]`` read -14.0 ps at FF
+on the placed trial), so its hold buffer counts are higher than the routed
+slice's will be. With them, 2,896 patch cells, 760 at placement and about
+80 at global route already come to about 3,736 cells added on the
+stand-in.
+
 16 Not run or not met
 =====================
 
