@@ -47,6 +47,25 @@ proc eco_clock_name {prefix} {
   return ${prefix}_$n
 }
 
+# A new clock buffer PREFIX_N of MASTER at X Y (database units), fed from
+# INPUT and driving a new clock net of its own, placed for the caller's
+# legalization and listed in ::eco_clock_buffers; returns the buffer and
+# its net
+proc eco_clock_buffer {prefix master x y input} {
+  set block [ord::get_db_block]
+  set name [eco_clock_name $prefix]
+  set buffer [odb::dbInst_create $block $master $name]
+  odb::dbIntProperty_create $buffer eco_added 1
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_clock_buffers $buffer
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
 proc eco_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -267,17 +286,8 @@ proc rehang_new_registers {report reach fanout skew {keep ""}} {
         }
       }
       incr buffers
-      set name [eco_clock_name eco_clkleaf]
-      set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-      odb::dbIntProperty_create $buffer eco_added 1
-      $buffer setLocation $cx $cy
-      $buffer setPlacementStatus PLACED
-      lappend ::eco_clock_buffers $buffer
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
       set parent [[$nearest findITerm A] getNet]
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $net
+      lassign [eco_clock_buffer eco_clkleaf [$nearest getMaster] $cx $cy $parent] buffer net
       lappend changed [$parent getName] [$net getName]
       dict lappend new_leaves [$parent getName] $buffer
       foreach item $group {
@@ -320,17 +330,9 @@ proc rehang_new_registers {report reach fanout skew {keep ""}} {
       incr sy $y
     }
     incr branches
-    set name [eco_clock_name eco_clkbranch]
-    set branch [odb::dbInst_create $block [$driver getMaster] $name]
-    odb::dbIntProperty_create $branch eco_added 1
-    $branch setLocation [expr {$sx / [llength $buffers_on]}] [expr {$sy / [llength $buffers_on]}]
-    $branch setPlacementStatus PLACED
-    lappend ::eco_clock_buffers $branch
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
     set grand [[$driver findITerm A] getNet]
-    [$branch findITerm A] connect $grand
-    [$branch findITerm Y] connect $net
+    lassign [eco_clock_buffer eco_clkbranch [$driver getMaster] \
+      [expr {$sx / [llength $buffers_on]}] [expr {$sy / [llength $buffers_on]}] $grand] branch net
     foreach buffer $buffers_on {
       set iterm [$buffer findITerm A]
       $iterm disconnect
