@@ -140,3 +140,41 @@ netlist, GDS and views, differ only in the global-route database of
 section 3 (``FAIL 1 of 43 outputs differ or are missing``). Both levels
 therefore repeat exactly at eight threads, apart from those 8 bytes, which
 no later stage reads differently.
+
+5 Build C, a clean checkout on a third machine
+==============================================
+
+The machine of sections 3 and 4 was replaced with its build folders, so
+builds A and B can no longer be compared file by file. Build C is a clean
+checkout of commit 5ead6a2 (the frozen levels' flow is that of build A's
+commits 5fba67f and e6b4c95), built into an empty build folder with ``make
+vf_slice-views`` at eight threads on the new machine; the slice took 2 h 39
+min. Its figures repeat build A's wherever build A's were kept:
+
+.. list-table:: Slice of build C against build A
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Build A
+     - Build C
+   * - Route stage markers after each pass
+     - 8,389, 1,111, 727, 19, 6, 6, 0
+     - 8,389, 1,111, 727, 19, 6, 6, 0
+   * - ECO stage: FF hold on extraction before it, first pass
+     - -2.9 ps, 8,561
+     - -2.9 ps, 8,561 (then 1,033, 691, 25, 10, 9, 9, 0)
+   * - Sign-off setup at SS, hold at FF, cell area, power
+     - +62.3 ps, +9.0 ps, 4,379.2 um2, 30.63 mW
+     - +62.3 ps, +9.0 ps, 4,379.2 um2, 30.629 mW
+   * - Sign-off ``record`` against runs/signoff.csv
+     - 17 of 17
+     - 17 of 17 (``SIGNOFF PASS vf_slice``)
+
+So that a later build can be compared with this one output by output after
+the machine is gone, ``scripts/compare_builds.py --write-manifest`` wrote
+the digests of the slice's 43 outputs and reports of build C to
+``runs/build_c_slice.manifest``; the script compares a build folder with
+such a file in place of a second folder. It was seen to fail on a manifest
+with one digest changed (``FAIL 1 of 43 outputs differ or are missing``)
+and on a line that is not a manifest line.
