@@ -171,10 +171,16 @@ min. Its figures repeat build A's wherever build A's were kept:
      - 17 of 17
      - 17 of 17 (``SIGNOFF PASS vf_slice``)
 
+The top of build C (``make vf_top-views``, 1 h 9 min after the slice)
+repeated build A's top as rebuilt from its tree stage: route markers 7,089,
+814, 441, 4 and 0 (as in builds A and B, section 4), and its final stage's
+own report gives setup +31.0 ps at SS, hold +7.5 ps at FF, ``clk`` skew
+37.1 ps and mean insertion 467.0 ps, the figures of build A.
+
 So that a later build can be compared with this one output by output after
 the machine is gone, ``scripts/compare_builds.py --write-manifest`` wrote
-the digests of the slice's 43 outputs and reports of build C to
-``runs/build_c_slice.manifest``; the script compares a build folder with
+the digests of build C's 82 outputs and reports of both levels (43 of the
+slice, 39 of the top) to ``runs/build_c.manifest``; the script compares a build folder with
 such a file in place of a second folder. It was seen to fail on a manifest
 with one digest changed (``FAIL 1 of 43 outputs differ or are missing``)
 and on a line that is not a manifest line.
