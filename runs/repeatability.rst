@@ -171,7 +171,7 @@ min. Its figures repeat build A's wherever build A's were kept:
      - 17 of 17
      - 17 of 17 (``SIGNOFF PASS vf_slice``)
 
-The top of build C (``make vf_top-views``, 1 h 9 min after the slice)
+The top of build C (``make vf_top-views``, 54 min after the slice, beside the ECO)
 repeated build A's top as rebuilt from its tree stage: route markers 7,089,
 814, 441, 4 and 0 (as in builds A and B, section 4), and its final stage's
 own report gives setup +31.0 ps at SS, hold +7.5 ps at FF, ``clk`` skew
