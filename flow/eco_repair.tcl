@@ -107,10 +107,95 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
 set locked_masters [masters_of $locked]
 global_route -start_incremental
+# Nets of the pins over their slew limit, with the test controls lifted
+proc slew_violation_nets {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+      if {[llength $found] != 1} {
+        error "eco_repair: no single pin of the name $pin"
+      }
+      lappend nets [get_full_name [get_nets -of_objects $found]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Slew that repair_design leaves, on the extracted wires: on build C
+# (066c278) the scan enable of 53 new flip-flops, a 28 x 38 um net driven
+# by the placement's BUFx24 wire6770, reached 328.9 ps against 320 ps, and
+# repair_design found its driver at its largest size and did nothing. Those
+# nets alone, every other net held, are repaired again with at most
+# SLEW_FANOUT loads and SLEW_WIRE um of wire a driver (the top's placement
+# wire limit), which split that net with three buffers
+set slew_fanout 20
+set slew_wire   60
+proc repair_slew_nets {} {
+  set targets [slew_violation_nets]
+  if {![llength $targets]} {
+    return 0
+  }
+  set wanted [dict create]
+  foreach name $targets {
+    dict set wanted $name 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $wanted [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set_max_fanout $::slew_fanout [current_design]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -max_wire_length $::slew_wire
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "eco_repair: [llength $targets] nets over the slew limit after repair_design repaired again"
+  return [llength $targets]
+}
+
+# A locked cell that the setup repair widened takes its old master back
+# through the timing graph (replace_cell, so that the graph and the
+# extracted parasitics stay in step) and is held while setup is repaired
+# again. On build C the setup repair met the path into
+# u_ingress.u_head_gate's clock gate (-6.9 ps) by widening two frozen
+# cells, which the database then took back unseen by the graph: +15.9 ps as
+# reported, +2.3 ps in truth, and +10.2 ps after a second repair with the
+# two held.
+proc repair_setup_held {locked_masters} {
+  set block [ord::get_db_block]
+  set held {}
+  dict for {name master} $locked_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master &&
+        [[$inst getMaster] getWidth] != [$master getWidth]} {
+      replace_cell [get_cells [string map {\\ {}} $name]] [$master getName]
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  if {[llength $held]} {
+    repair_setup
+  }
+  return $held
+}
+
 # Slew with the test controls lifted and setup with margin
 # (flow/eco_nets.tcl)
 repair_slew
+repair_slew_nets
 repair_setup
+set held [repair_setup_held $locked_masters]
+puts "eco_repair: [llength $held] widened locked cells take their old masters back and are held"
 source flow/hold_repair.tcl
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_hold constraints/$level.func.sdc
@@ -118,7 +203,11 @@ repair_hold constraints/$level.func.sdc
 # u_issue.line_high[0][57]'s scan input at 331.3 ps against 320 ps at SS.
 # Slew is repaired again after hold, and hold once more
 repair_slew
+repair_slew_nets
 repair_hold constraints/$level.func.sdc
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 foreach line [timing_lines] {
   puts $report "  after repair: $line"
   puts "eco_repair: after repair, $line"
