@@ -156,6 +156,10 @@ proc repair_slew_nets {} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -max_wire_length $::slew_wire
   set_case_analysis 0 [get_ports {test_mode scan_en}]
+  # The limit stays in the constraints once set, and the next repair_design
+  # would split every net over it (499 nets, 798 buffers and -229.5 ps of
+  # setup in a first run of this stage), so it is lifted again
+  set_max_fanout 100000 [current_design]
   foreach net $held {
     $net setDoNotTouch 0
   }
