@@ -272,13 +272,37 @@ it. The following table gives every run so far and names its record.
      - 0 after pass 7, then 0 after the repair
      - 3,798 cells added, 0 moved, 21,340 nets rerouted; clock slew 309.7 ps at TT (200 pins), 3 data pins to 331.3 ps
    * - slice ECO repair with the clock hookup, commits aa6bf91 and 938b3ad (``runs/vf_slice_eco.rst``, section 14)
-     - repair stage, detailed route running
+     - repair stage, detailed route stopped when the machine was replaced
      - +5.2 ps slow, extracted and estimated, before its route
      - 0.0 ps
      - +10.0 ps fast, before its route
      - not recorded
      - route not ended
      - 90 cells added by the stage, 30 of them leaf buffers
+   * - slice ECO placement with the hookup on the stand-in start, commit abbf069 (``runs/vf_slice_eco.rst``, section 15)
+     - ECO placement and a global route trial
+     - +6.8 ps slow, placement parasitics; +5.1 ps at global route
+     - 0.0 ps
+     - +10.0 ps fast
+     - not recorded
+     - not run
+     - 760 repair cells, 24 leaf and 2 branch buffers
+   * - slice and top build C, clean checkout of 5ead6a2 on a new machine (``runs/signoff.rst``, section 6; ``runs/repeatability.rst``, section 5)
+     - sign-off of both levels, PASS, record compared; flat timing, scan and reset simulations, targets
+     - +62.3 ps slice, +29.6 ps top, sign-off
+     - 0.0 ps
+     - +9.0 ps slice, +7.5 ps top, sign-off
+     - 0
+     - slice 0 after pass 6 and after the ECO stage's pass 7; top 0 after pass 4
+     - the figures of build A; two clock targets miss as on build A
+   * - slice ECO on build C, commits 066c278 and later (``runs/vf_slice_eco.rst``, section 16)
+     - placement, route of every net, repair stage running
+     - +10.2 ps slow, extracted, after the repair before its route
+     - 0.0 ps
+     - +10.0 ps fast, same
+     - not recorded (global route of every net)
+     - 0 after pass 6 of the route stage
+     - 704 repair cells at placement, 138 at global route; 28,904 nets routed
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -294,10 +318,9 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 =============
 
 The late change of the Tacora-VF specification, section 13, has been
-placed, routed, filled and streamed to GDS on the routed slice, and its
-first sign-off failed (``runs/vf_slice_eco.rst``, section 13). The repair
-of section 14 had not ended its route when this index was written, and the
-top's sign-off with the changed slice has no result.
-The DRC deck of the sign-off command ran on a sample of each die's windows.
-The bench results and the throughput figures are given in the Tacora-VF
-specification, sections 2 and 5.
+placed, routed, filled and streamed to GDS on build A's routed slice, and
+its first sign-off failed (``runs/vf_slice_eco.rst``, section 13). On build
+C it is placed and routed with the clock hookup ahead of the placement
+repair, and its repair stage was running when this index was written
+(``runs/vf_slice_eco.rst``, section 16); its sign-off and the top's with
+the changed slice have no result.

@@ -651,7 +651,48 @@ section 8:
    u_slice2  dec_valid      out      197.7     753.5     667     159.8     444  top over by 86.9
    u_slice3  dec_valid      out      210.9     770.7     667     129.4     444  top over by 104.1
 
-6 Not checked
+6 Build C, a clean checkout on a new machine
+============================================
+
+Build C is a clean checkout of commit 5ead6a2 on a replaced machine, built
+from an empty build folder at eight threads: ``make vf_slice-views``, then
+``make vf_top-views``, then the sign-off command on each frozen level
+(``signoff run signoff/LEVEL.toml -j 4 --out build/signoff_runs/LEVEL``,
+without ``--record``, so that the ``record`` check compares with
+runs/signoff.csv), ``make flat-timing``, ``make dft DFT_STAGE=6_final.v``
+and ``make check-targets``. These are the frozen steps of ``make signoff``,
+run one by one so that the late change could be built beside them; ``make
+signoff`` itself was not run.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... die_area_um2=12149 cell_area_um2=4379.2 power_mw=30.629 setup_slack_ns=0.062343 hold_slack_ns=0.009017
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... die_area_um2=60444 cell_area_um2=3491.6 power_mw=130.78 setup_slack_ns=0.029608 hold_slack_ns=0.007527
+
+   VERDICT PASS flat 6_final func slow: setup WNS 33.1 ps (0 failing), hold WNS 18.1 ps (0 failing), ...
+   VERDICT PASS flat 6_final func fast: setup WNS 282.1 ps (0 failing), hold WNS 7.5 ps (0 failing), ...
+   VERDICT PASS flat 6_final shift slow: setup WNS 751.4 ps (0 failing), hold WNS 18.1 ps (0 failing)
+   VERDICT PASS flat 6_final shift fast: setup WNS 879.6 ps (0 failing), hold WNS 7.5 ps (0 failing)
+   PASS every pin group within its share on both sides
+
+   FAIL  clk skew             56.5 ps (u_slice0)       at most 55.5 ps a level
+   FAIL  slice clk offset     -28.9 ps (u_slice2)      within 15 ps of the top
+   FAIL  2 of 10 targets
+
+Both levels pass with the record compared, and every figure above is build
+A's (section 1 and the README's table). The scan shift of all five chains
+and the four-state reset simulations passed on the final netlists of both
+levels (``SCAN PASS``, ``RESET PASS``). The target script fails the same two
+clock targets as on build A, which stay in signoff/pending. The stage
+outputs are compared with build C's manifest in Tacora-VF repeatability,
+section 5.
+
+7 Not checked
 =============
 
 The SRAM has a typical timing view only, so paths that touch it are

@@ -884,16 +884,107 @@ slice's will be. With them, 2,896 patch cells, 760 at placement and about
 80 at global route already come to about 3,736 cells added on the
 stand-in.
 
-16 Not run or not met
+16 Build C
+==========
+
+Build C is the clean checkout of section 6 of Tacora-VF sign-off runs,
+whose frozen slice passed sign-off with the record compared. The change
+ran on its frozen ``6_final.odb`` with ``make vf_slice_eco`` at eight
+threads (commit 066c278 for the patch, placement and route), beside the
+top's build.
+
+.. list-table:: Stages of build C against build A
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Build A (b14acd8, d2a63c0)
+     - Build C
+   * - Placement: leaf and branch buffers, median distance to the leaf
+     - none, 63.9 um
+     - 26 and 2, 8.0 um (largest 16.3 um)
+   * - Placement: setup at SS, hold at FF, slew violations
+     - +0.3 ps, +10.0 ps, 82
+     - +10.2 ps, +10.0 ps, 0
+   * - Placement: repair cells, leaf and branch buffers included
+     - 770
+     - 704
+   * - Global route: setup, FF hold, slews before its repair
+     - -35.1 ps, -29.5 ps, 149
+     - -0.9 ps, -15.1 ps, 25
+   * - Global route: after its repair, and cells added by it
+     - +3.7 ps, +10.1 ps, 92 slews; 90 cells
+     - +5.3 ps, +10.1 ps, 0 slews; 130 hold buffers and 8 others
+   * - Detailed route of every net, markers after each pass
+     - 12,017, 1,904, 1,285, 66, 26, 16, 16, 0 (2 h 32 min)
+     - 12,059, 1,778, 1,234, 46, 7, 7, 0 (1 h 16 min)
+   * - Extracted, before the repair stage
+     - -3.6 ps, +4.9 ps, 140 slews
+     - -6.9 ps, +5.7 ps, 65 slews (13 after repair_design)
+
+The global route's hold repair met 136 endpoints with 130 hold buffers; the
+worst, ``u_ingress.buffer_word[3014]`` at -15.1 ps, is a frozen register
+whose path the change did not touch, so much of that repair answers the
+difference between global-route estimates and the extraction on which the
+frozen slice was signed off at +9.0 ps. It was found with the detailed route
+running and not changed; a repair that leaves frozen endpoints to the
+extracted stage would save most of those cells (see section 17).
+
+The repair stage on the extracted parasitics was stopped twice and its
+script changed each time (commits after 066c278; the route stage's inputs
+did not change, so it was not run again):
+
+* The setup repair met the path into ``u_ingress.u_head_gate``'s clock gate
+  (-6.9 ps, the path of sections 6 and 13, behind the frozen ``_20788_``
+  with 31 loads) by widening two frozen cells, ``_20806_`` and ``_34411_``.
+  The stage reported +15.9 ps and then put their old masters back through
+  the database, which the timing graph does not see; in a scratch session
+  that put them back with ``replace_cell`` the path read +2.3 ps. Widened
+  locked cells now take their old masters back through the timing graph and
+  are held while setup is repaired again: +10.2 ps.
+* 13 scan-enable pins of new ``u_issue.line_high`` flip-flops stayed at up
+  to 328.9 ps against 320 ps: one net of 53 loads over 28 x 38 um, driven by
+  the placement's ``wire6770`` (BUFx24), which ``repair_design`` left as its
+  driver was at its largest size. Nets still over the limit are now
+  repaired again alone, every other net held, with at most 20 loads and
+  60 um of wire a driver, which split it with three buffers. The first run
+  of this left its fanout limit set, the hold repair's second slew repair
+  then split 499 nets and took setup to -229.5 ps, and it was stopped before
+  its route; the limit is now lifted after use.
+
+.. code-block:: text
+
+   eco_clock: 303 new registers, 0 hung on another leaf, 0 new leaf buffers, 0 new branch buffers, median distance 8.0 um to 8.0 um, largest 16.6 um
+   eco_repair: slow  setup WNS     -6.9 ps  TNS       -6.9 ps  hold WNS     19.8 ps  TNS        0.0 ps
+   eco_repair: fast  setup WNS    207.1 ps  TNS        0.0 ps  hold WNS      5.7 ps  TNS        0.0 ps
+   eco_repair: slew violations 65  capacitance violations 0
+   eco_repair: 1 nets over the slew limit after repair_design repaired again
+   eco_repair: 2 widened locked cells take their old masters back and are held
+   eco_repair: after repair, slow  setup WNS     10.2 ps  TNS        0.0 ps  hold WNS     19.8 ps  TNS        0.0 ps
+   eco_repair: after repair, fast  setup WNS    207.1 ps  TNS        0.0 ps  hold WNS     10.0 ps  TNS        0.0 ps
+   eco_repair: after repair, slew violations 0  capacitance violations 0
+   eco_repair: 1 locked cells take their old width back
+
+The clock hookup of the repair stage found every new register on a leaf
+within reach, so the placement's hookup stood. One locked cell widened by
+the hold or slew repair still took its old width back through the database
+after the report above.
+
+17 Not run or not met
 =====================
 
-* The route of section 14 had not ended when this record was written, so
-  the changed slice's second sign-off, the top's sign-off with it, flat
-  timing of the changed design, the scan and reset simulations on its
-  netlists, the target scripts and ``make views`` have no result on this
-  build yet.
-* Cells added (about 3,846 against 3,700) and nets rerouted (21,340
-  against 6,000, section 13) miss their goals; see signoff/pending.
+* On build C the repair stage's route, the later stages, the changed
+  slice's sign-off, the top's with it, flat timing of the changed design,
+  the scan and reset simulations on its netlists, the target scripts and
+  ``make views`` had no result when this record was written.
+* Cells added: 2,896 patch cells, 704 at placement, 138 at global route and
+  the repair stage's own come to about 3,760 against the goal of 3,700 on
+  build C. The global route's 130 hold buffers mostly answer estimates on
+  frozen paths (section 16); a repair at global route that holds frozen
+  endpoints out of its hold repair is the next attempt and has not been
+  tried.
+* Nets rerouted: the route of every net (28,904 nets on build C) misses the
+  goal of 6,000, as in section 13; see signoff/pending.
 * The top with the changed slice is now a database read from the signed-off
   top's DEF with the changed slice's abstract (``flow/eco_top.tcl``). A
   database written from the frozen one is the same file, and the sign-off

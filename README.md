@@ -16,34 +16,35 @@ times, and the top `vf_top`.
 **Status: the frozen design is signed off at both levels; the late change
 is not, and release 1.0 is not made.** In build A, a clean build of commit
 5fba67f, the slice passed the sign-off command, with the record written and
-then compared. Its top failed one clock pin's slew (63.6 ps at TT against
-60 ps), was built again from its tree stage with the fix of commit e6b4c95,
-and then passed (`SIGNOFF PASS vf_top`, record written). Build B, a second
-clean clone built the same way, is the same as build A at every stage of
-both levels except 8 bytes of the slice's global-route database, and the
-sign-off command passed on both of its levels with the record compared
-(checkout f24e907). Flat timing of build A meets every path with every pin
-group within its share, and misses two clock targets (the slices' skew by
-1.0 ps and their offset from the top by up to 13.9 ps). The late change of
-specification section 13 is specified, reviewed, modelled, and verified in
-simulation on its patched RTL at both levels. Its ECO on the routed slice
-is now placed, routed with no marker, filled and streamed to GDS (build A,
-commits b14acd8 and d2a63c0), but it does not sign off: `SIGNOFF FAIL
-vf_slice_eco` on clock slew (200 new flip-flops' clock pins up to 309.7 ps
-against 60 ps, on leaf nets that the placement made long), setup -1.5 ps,
-shift hold -12.6 ps at FF, three data pins' slew, and the goals of cells
-added (3,798 against 3,700) and nets rerouted (21,340 against 6,000), with
-every other check passed (`runs/vf_slice_eco.rst`, sections 11 to 13).
-The repair stage now hangs each placed new register on the nearest clock
-leaf of its source and tree depth, with new leaf buffers where none is
-within 15 um (commits aa6bf91 and 938b3ad): on build A, before its route,
-the new registers' median distance to their leaf buffer fell from 63.9 um
-to 7.1 um, and setup was +5.2 ps, hold +10.0 ps at FF and no slew
-violation on estimated parasitics for the changed leaves
-(`runs/vf_slice_eco.rst`, section 14). That route, the second sign-off of
-the changed slice and the top's sign-off with it have no result yet. The
-goals of cells added and nets rerouted are missed and pending. Open items
-are listed in `signoff/pending`.
+then compared, and its top passed after a rebuild from its tree stage with
+the fix of commit e6b4c95. Build B, a second clean clone, repeats build A at
+every stage of both levels except 8 bytes of the slice's global-route
+database. Build C, a clean checkout of commit 5ead6a2 built from an empty
+folder on a replaced machine, repeats build A's route markers and every
+sign-off figure: `SIGNOFF PASS vf_slice` and `SIGNOFF PASS vf_top` with the
+record compared, flat timing of both modes at SS and FF with every pin group
+within its share, and the scan shift and reset simulations passing; its
+stage digests are kept in `runs/build_c.manifest`. The target script misses
+two clock targets on builds A and C (the slices' skew by 1.0 ps and their
+offset from the top by up to 13.9 ps). The late change of specification
+section 13 is specified, reviewed, modelled, and verified in simulation on
+its patched RTL at both levels. Its ECO on build A's routed slice was
+routed with no marker and streamed to GDS but failed sign-off (`SIGNOFF
+FAIL vf_slice_eco`: clock slew on 200 new flip-flops' clock pins, setup
+-1.5 ps, shift hold -12.6 ps, three data slews, and both goals;
+`runs/vf_slice_eco.rst`, section 13). The placement stage now hangs each
+new register on a clock leaf beside it before its repair, with a branch
+buffer where a tree net takes several new leaves (commit abbf069), and the
+repair stage keeps frozen cells at their width through the timing graph and
+mends long scan-enable nets. On build C the change is placed (setup +10.2
+ps, hold +10.0 ps at FF, no slew violation, new registers a median 8.0 um
+from their leaf buffer), routed with no marker, and repaired on its
+extraction to setup +10.2 ps and hold +10.0 ps before the repair's own
+route (`runs/vf_slice_eco.rst`, section 16); that route, the changed
+slice's sign-off and the top's with it have no result yet. The goals of
+cells added (about 3,760 against 3,700 on build C) and nets rerouted
+(28,904 against 6,000) are missed and pending. Open items are listed in
+`signoff/pending`.
 
 ![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
@@ -74,8 +75,8 @@ commit 5fba67f.
 | Cells | slice 44,000, top 28,000 (limits) | slice 20,748, top 15,382 (synthesis) | sign-off `size`, build A | 5fba67f |
 | Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` | 5fba67f |
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | build A: slice PASS (record compared), top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew); build B: both levels PASS with the record compared | `runs/signoff.rst` | 5fba67f; e6b4c95; f24e907 |
-| Repeatability, two clean builds at eight threads | the same outputs | every stage of both levels the same, but 8 bytes of the slice's global-route database | `scripts/compare_builds.py`, builds A and B; `runs/repeatability.rst` | 5fba67f; d6cf9bb |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS | build A: slice PASS (record compared), top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew); builds B and C: both levels PASS with the record compared | `runs/signoff.rst` | 5fba67f; e6b4c95; f24e907; 5ead6a2 |
+| Repeatability, clean builds at eight threads | the same outputs | builds A and B: every stage of both levels the same, but 8 bytes of the slice's global-route database; build C on a new machine: the same route markers and sign-off figures, record compared (its digests in `runs/build_c.manifest`) | `scripts/compare_builds.py`, builds A, B and C; `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2 |
 | Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | SIGNOFF FAIL: setup -1.5 ps, shift hold -12.6 ps (FF), clock slew 309.7 ps at TT on 200 pins, 3 data pins to 331.3 ps; 3,798 cells added, 21,340 nets rerouted, 0 moved; routed with 0 markers, DRC, LVS, IR and equivalence pass | sign-off of `vf_slice_eco`, build A; `runs/vf_slice_eco.rst`, section 13 | d2a63c0 |
 | Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
 
