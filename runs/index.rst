@@ -295,14 +295,14 @@ it. The following table gives every run so far and names its record.
      - 0
      - slice 0 after pass 6 and after the ECO stage's pass 7; top 0 after pass 4
      - the figures of build A; two clock targets miss as on build A
-   * - slice ECO on build C, commits 066c278 and later (``runs/vf_slice_eco.rst``, section 16)
-     - placement, route of every net, repair stage running
-     - +10.2 ps slow, extracted, after the repair before its route
-     - 0.0 ps
-     - +10.0 ps fast, same
+   * - slice ECO on build C, commits 066c278 to 78421a5 (``runs/vf_slice_eco.rst``, section 16)
+     - placement, route of every net, repair, fill, GDS, sign-off FAIL
+     - -59.0 ps, sign-off
+     - -59.1 ps (two endpoints)
+     - +9.2 ps fast, flow extraction; hold passes at sign-off
      - not recorded (global route of every net)
-     - 0 after pass 6 of the route stage
-     - 704 repair cells at placement, 138 at global route; 28,904 nets routed
+     - 0 after pass 6 of the route, 0 after the repair's route
+     - 3,766 cells added, 0 moved, 21,047 nets rerouted; clock slew 94.6 ps at TT (27 pins), 1 data pin at 320.1 ps
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -321,6 +321,6 @@ The late change of the Tacora-VF specification, section 13, has been
 placed, routed, filled and streamed to GDS on build A's routed slice, and
 its first sign-off failed (``runs/vf_slice_eco.rst``, section 13). On build
 C it is placed and routed with the clock hookup ahead of the placement
-repair, and its repair stage was running when this index was written
-(``runs/vf_slice_eco.rst``, section 16); its sign-off and the top's with
-the changed slice have no result.
+repair, routed, repaired and signed off, and fails on setup, clock slew,
+one data slew and the frozen clock tree check (``runs/vf_slice_eco.rst``,
+section 16); the top's sign-off with the changed slice has no result.

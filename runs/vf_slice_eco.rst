@@ -970,21 +970,80 @@ within reach, so the placement's hookup stood. One locked cell widened by
 the hold or slew repair still took its old width back through the database
 after the report above.
 
+The repair stage's route of its 56 changed nets (five of them at the pins
+of ``flow/eco_repair_clear.txt``) ended with no marker after 1,096, 748 and
+715 markers in its first passes, and the stage added 28 cells. The swap
+stage then found ``setup WNS -59.0 ps before, -59.0 ps after`` and swapped
+nothing, and fill, the final netlist, GDS and views followed.
+
+``signoff run signoff/vf_slice_eco.toml -j 12`` on build C (commit
+78421a5, no ``--record``):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 85 s
+           fail slew/func/SS: 1 pins over; worst eco__37763_/A 0.3201 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 90 s
+           fail setup/func/SS: -0.058952 ns (at least 0), u_ingress.front_valid$_SDFF_PN0_/QN to u_ingress.u_head_gate.u_icg/ENA; 2 of 13709 endpoints miss, by 0.05913 ns in all
+   FAIL  frozen       6 of 7 items passed, 104 s
+           fail clock_tree: 28 changes: eco_clkbranch_1 (added), eco_clkbranch_2 (added), eco_clkleaf_1 (added), eco_clkleaf_10 (added), eco_clkleaf_11 (added) and 23 more
+   FAIL  clocks       14 of 16 items passed, 156 s
+           fail slew/func/TT: 94.629 ps (at most 60), u_ingress.buffer_word[1655]$_DFF_P_/CLK; 27 of 6664 pins over
+           fail cells_added: 3766 (at most 3700) [open: ...]
+           fail nets_rerouted: 21047 (at most 6000) [open: ...]
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL vf_slice_eco (not signed off): 24 passed; failed: frozen, slack, clocks, electrical, record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Against build A's first sign-off (section 13), hold now passes in both
+modes at every corner (the shift hold miss of -12.6 ps is gone with the new
+registers on leaves beside them), the 200 new clock pins over the slew limit
+are gone, and cells added fell from 3,798 to 3,766. ``record`` has no row
+of the changed slice to compare with, since no run of it has passed. Every
+other check passed: placement, equivalence, LVS, routing, DRC, IR drop,
+power, crossings, bench, gate-level simulation, coverage and mutants.
+
+Causes, read from the reports and the databases:
+
+* Setup -59.0 ps: the path of sections 6 and 13 again, now through
+  ``clone7414`` (INVx1), which the repair stage's setup repair made to take
+  11 loads off a frozen inverter. It was legalized at y = 41.6 um, 48 um
+  from its driver ``_20799_`` (y = 90.2 um), and after the route its output
+  had 236 ps of slew and 180 ps of delay; on the estimates of the repair it
+  read +10.2 ps. The repair stage's setup repair should not clone gates, or
+  should place a clone beside its driver; not yet tried.
+* Clock slew, 27 pins to 94.6 ps at TT: the worst is a frozen register on
+  a frozen leaf of the gated clock of ``u_ingress.g_entry[32]`` (12 sinks,
+  none new, no non-default rule in either database). The route stage lays
+  every net out again, the frozen clock nets among them, and the tree's
+  nets above the leaves carry more load (``clkbuf_1_0__f_clk`` 35.4 fF in
+  the frozen slice, 46.2 fF here). Which of these makes the slew was not
+  traced.
+* Data slew, one pin at 320.1 ps: a new load 107 um from the frozen
+  register that drives its net; the slice's repairs run with no slew
+  margin.
+* Frozen clock tree: the patch stage writes the except list before the
+  placement stage adds the 26 leaf and 2 branch buffers, which the list
+  does not name.
+
+Each of these is a row of signoff/pending with its figure and cause.
+
 17 Not run or not met
 =====================
 
-* On build C the repair stage's route, the later stages, the changed
-  slice's sign-off, the top's with it, flat timing of the changed design,
-  the scan and reset simulations on its netlists, the target scripts and
-  ``make views`` had no result when this record was written.
+* On build C the changed slice fails sign-off on setup, clock slew, one
+  data slew and the frozen clock tree (section 16), so the top's sign-off
+  with it, flat timing of the changed design, the scan and reset
+  simulations on its netlists, the target script on it, ``make views`` and
+  the release were not run in this build.
 * Cells added: 2,896 patch cells, 704 at placement, 138 at global route and
-  the repair stage's own come to about 3,760 against the goal of 3,700 on
-  build C. The global route's 130 hold buffers mostly answer estimates on
+  28 in the repair stage come to 3,766 against the goal of 3,700 on build C
+  (sign-off). The global route's 130 hold buffers mostly answer estimates on
   frozen paths (section 16); a repair at global route that holds frozen
   endpoints out of its hold repair is the next attempt and has not been
   tried.
-* Nets rerouted: the route of every net (28,904 nets on build C) misses the
-  goal of 6,000, as in section 13; see signoff/pending.
+* Nets rerouted: the route of every net (28,904 nets on build C, 21,047
+  counted by the sign-off command) misses the goal of 6,000, as in section
+  13; see signoff/pending.
 * The top with the changed slice is now a database read from the signed-off
   top's DEF with the changed slice's abstract (``flow/eco_top.tcl``). A
   database written from the frozen one is the same file, and the sign-off

@@ -36,14 +36,18 @@ FAIL vf_slice_eco`: clock slew on 200 new flip-flops' clock pins, setup
 new register on a clock leaf beside it before its repair, with a branch
 buffer where a tree net takes several new leaves (commit abbf069), and the
 repair stage keeps frozen cells at their width through the timing graph and
-mends long scan-enable nets. On build C the change is placed (setup +10.2
+mends long scan-enable nets. On build C the change was placed (setup +10.2
 ps, hold +10.0 ps at FF, no slew violation, new registers a median 8.0 um
-from their leaf buffer), routed with no marker, and repaired on its
-extraction to setup +10.2 ps and hold +10.0 ps before the repair's own
-route (`runs/vf_slice_eco.rst`, section 16); that route, the changed
-slice's sign-off and the top's with it have no result yet. The goals of
-cells added (about 3,760 against 3,700 on build C) and nets rerouted
-(28,904 against 6,000) are missed and pending. Open items are listed in
+from their leaf buffer), routed with no marker, repaired and routed again,
+and signed off: `SIGNOFF FAIL vf_slice_eco` on setup -59.0 ps (a gate clone
+of the repair stage legalized 48 um from its driver), clock slew 94.6 ps at
+TT on 27 frozen clock pins, one data pin at 320.1 ps, and the frozen clock
+tree check on the hookup's 28 new clock buffers, with hold passing in both
+modes and every other check passed but `record`, which has no row of the
+changed slice yet (`runs/vf_slice_eco.rst`, section 16).
+The top with the changed slice, flat timing of the changed design and the
+hand-off views were not run on it. The goals of cells added (3,766 against
+3,700) and nets rerouted (21,047 against 6,000) are missed. Open items are listed in
 `signoff/pending`.
 
 ![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
@@ -77,7 +81,7 @@ commit 5fba67f.
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | build A: slice PASS (record compared), top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew); builds B and C: both levels PASS with the record compared | `runs/signoff.rst` | 5fba67f; e6b4c95; f24e907; 5ead6a2 |
 | Repeatability, clean builds at eight threads | the same outputs | builds A and B: every stage of both levels the same, but 8 bytes of the slice's global-route database; build C on a new machine: the same route markers and sign-off figures, record compared (its digests in `runs/build_c.manifest`) | `scripts/compare_builds.py`, builds A, B and C; `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2 |
-| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | SIGNOFF FAIL: setup -1.5 ps, shift hold -12.6 ps (FF), clock slew 309.7 ps at TT on 200 pins, 3 data pins to 331.3 ps; 3,798 cells added, 21,340 nets rerouted, 0 moved; routed with 0 markers, DRC, LVS, IR and equivalence pass | sign-off of `vf_slice_eco`, build A; `runs/vf_slice_eco.rst`, section 13 | d2a63c0 |
+| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | SIGNOFF FAIL: setup -59.0 ps, clock slew 94.6 ps at TT on 27 pins, 1 data pin at 320.1 ps, frozen clock tree (28 new clock buffers unlisted); hold passes; 3,766 cells added, 21,047 nets rerouted, 0 moved; routed with 0 markers, DRC, LVS, IR and equivalence pass | sign-off of `vf_slice_eco`, build C; `runs/vf_slice_eco.rst`, section 16 | 78421a5 |
 | Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
 
 ## Tools
