@@ -193,6 +193,20 @@ proc repair_setup_held {locked_masters} {
   return $held
 }
 
+# Setup repair without gate cloning: on build C (78421a5) the repair met
+# the clock gate's path by cloning a frozen inverter, its clone7414 was
+# legalized 48 um from its driver among the locked cells, and after the
+# route the path read -59.0 ps at sign-off against +10.2 ps estimated
+proc repair_setup {} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal -skip_gate_cloning
+}
+
+# Slew with the test controls lifted, with 5% of margin: on build C the
+# repair's route left one new load of a frozen register's 107 um net at
+# 320.1 ps against 320 ps
+set ::env(REPAIR_SLEW_MARGIN) 5
+
 # Slew with the test controls lifted and setup with margin
 # (flow/eco_nets.tcl)
 repair_slew
