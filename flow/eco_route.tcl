@@ -31,11 +31,30 @@ if {$scope eq "all"} {
   # the incremental global route of the changed nets left 6,507 overflows,
   # and the detailed route of every net from those guides 20,330 markers
   # after its first pass.
+  #
+  # A clock net keeps its wires where none of its pins is on a cell of the
+  # change. On build C (78421a5) the frozen clock nets were laid out again
+  # too, and a frozen leaf of u_ingress.g_entry[32]'s gated clock, with no
+  # new sink, reached one register's clock pin through 27.2 ps of wire
+  # (4.2 ps in the frozen slice), 94.2 ps of slew at SS; 27 clock pins were
+  # over the specification's 60 ps at TT.
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend cleared $net
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      set touched 0
+      foreach iterm [$net getITerms] {
+        if {[eco_added [$iterm getInst]]} {
+          set touched 1
+        }
+      }
+      if {!$touched} {
+        continue
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend cleared $net
   }
   pin_access
   global_route -congestion_iterations 50 -verbose \
