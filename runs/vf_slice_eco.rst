@@ -1013,11 +1013,14 @@ Causes, read from the reports and the databases:
   should place a clone beside its driver; not yet tried.
 * Clock slew, 27 pins to 94.6 ps at TT: the worst is a frozen register on
   a frozen leaf of the gated clock of ``u_ingress.g_entry[32]`` (12 sinks,
-  none new, no non-default rule in either database). The route stage lays
-  every net out again, the frozen clock nets among them, and the tree's
-  nets above the leaves carry more load (``clkbuf_1_0__f_clk`` 35.4 fF in
-  the frozen slice, 46.2 fF here). Which of these makes the slew was not
-  traced.
+  none new, no non-default rule in either database). The leaf buffer's
+  output slew is the same as in the frozen slice (32.4 ps against 33.7 ps
+  at SS), but the route of every net reached the register's pin through
+  27.2 ps of wire against 4.2 ps, for 94.2 ps of slew at the pin against
+  35.7 ps (``report_checks -format full_clock_expanded`` at SS on both
+  final databases with their extraction). The route stage now keeps the
+  wires of every clock net that no cell of the change touches (commit
+  f79d9c2); that needs the route of every net again and has not been run.
 * Data slew, one pin at 320.1 ps: a new load 107 um from the frozen
   register that drives its net; the slice's repairs run with no slew
   margin.
