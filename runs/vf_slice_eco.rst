@@ -1033,6 +1033,14 @@ Each of these is a row of signoff/pending with its figure and cause.
 17 Not run or not met
 =====================
 
+* The repair stage was started again on build C with setup repaired
+  without gate cloning and slew with 5% of margin (commit 60bedfd; setup
+  +10.2 ps, hold +10.0 ps at FF and no slew violation before its route, on
+  the same extraction), and its route had left 1,505 markers after its
+  first pass when this record was written. Its result, and the route of
+  every net with the untouched clock nets' wires kept (commit f79d9c2), are
+  not known.
+
 * On build C the changed slice fails sign-off on setup, clock slew, one
   data slew and the frozen clock tree (section 16), so the top's sign-off
   with it, flat timing of the changed design, the scan and reset

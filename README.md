@@ -45,8 +45,11 @@ TT on 27 frozen clock pins, one data pin at 320.1 ps, and the frozen clock
 tree check on the hookup's 28 new clock buffers, with hold passing in both
 modes and every other check passed but `record`, which has no row of the
 changed slice yet (`runs/vf_slice_eco.rst`, section 16).
-The top with the changed slice, flat timing of the changed design and the
-hand-off views were not run on it. The goals of cells added (3,766 against
+The repair stage now repairs setup without gate cloning (commit
+60bedfd; its rerun on build C had not ended when this was written), and the
+route stage keeps the wires of clock nets that the change does not touch
+(commit f79d9c2, not yet run). The top with the changed slice, flat timing
+of the changed design and the hand-off views were not run on it. The goals of cells added (3,766 against
 3,700) and nets rerouted (21,047 against 6,000) are missed. Open items are listed in
 `signoff/pending`.
 
