@@ -32,13 +32,16 @@ gds   = "build/vf_slice_eco/6_final.gds"
 # The change is made on the frozen slice's final database. Ports, pin shapes
 # and order, the outline, the place of every frozen cell and the clock tree
 # are kept. The exceptions are the frozen gates that the change left without
-# loads and removed, and the new flip-flops, which join the clock tree at
-# existing leaf buffers. The list is written by the patch stage into
-# build/vf_slice_eco/reports/frozen_except.toml and copied here.
+# loads and removed, the new flip-flops, which join the clock tree at
+# existing leaf buffers or at new ones, and the clock hookup's new leaf and
+# branch buffers (flow/eco_clock.tcl). The list of removed cells and new
+# flip-flops is written by the patch stage into
+# build/vf_slice_eco/reports/frozen_except.toml and copied here; the hookup's
+# buffers, which the placement and repair stages add, follow it by pattern.
 [frozen]
 start  = "build/vf_slice/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "removed cells are frozen gates that the late change left without loads; added clock sinks are the late change's new flip-flops"
+reason = "removed cells are frozen gates that the late change left without loads; added clock sinks are the late change's new flip-flops; eco_clkleaf_* and eco_clkbranch_* are the new leaf and branch buffers that hang those flip-flops on the frozen clock tree"
 except = [
   "_28689_",
   "_28727_",
@@ -518,6 +521,8 @@ except = [
   "u_update.overflow_count[5]$_SDFF_PN0_",
   "u_update.overflow_count[6]$_SDFF_PN0_",
   "u_update.overflow_count[7]$_SDFF_PN0_",
+  "eco_clkleaf_*",
+  "eco_clkbranch_*",
 ]
 
 # ----------------------------------------------------------------------------
