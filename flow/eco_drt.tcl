@@ -13,7 +13,9 @@
 # detailed route lay out only the nets without wires. The net's own wire is
 # left in the database and the copies are taken off after the route. The
 # router's pin access, whose write-back crashes on a database with such
-# nets (in odb::dbITerm::setAccessPoint), runs before they are held.
+# nets (in odb::dbITerm::setAccessPoint), runs before they are held. A held
+# net loses the guides of earlier global routes: the router reads guides of
+# special nets too, and lays out again a special net that has them.
 
 # The detailed route of a changed, routed slice can stop on a pin without
 # access point (DRT-1231), on a net that the change did not touch: on build
@@ -71,6 +73,9 @@ proc eco_hold_wires {} {
         incr boxes
       }
     }
+    # The router also lays out a special net that has global-route guides,
+    # so the held net's guides, which an earlier global route left, go
+    $net clearGuides
     $net setSpecial
     dict set ::eco_held [$net getName] [list $net [eco_wire_print [$net getWire]]]
   }
