@@ -28,15 +28,14 @@ ECO_REPAIR_TCL := flow/load.tcl flow/eco_repair.tcl flow/eco_nets.tcl flow/extra
 # of its fourth pass (segmentation fault after "checkConnectivity break, net
 # req_data[18]") with 1,118 markers left. The frozen flow's repair
 # (flow/eco.tcl) routes every net again for the same reason. A route of the
-# changed nets with every other wire held as it is (flow/eco_route_held.tcl,
-# make vf_slice_eco-route-held) left 3,998 markers after its second pass on
-# build C, at 23 minutes a pass.
+# changed nets with every other wire held as special wires
+# (flow/eco_route_held.tcl, make vf_slice_eco-route-held) did not converge
+# on build C: see runs/vf_slice_eco.rst.
 export ECO_ROUTE_SCOPE ?= all
 
-# The repair on extracted parasitics routes the nets that it changes with
-# every other net's wires held (flow/eco_drt.tcl). Markers that its route
-# leaves name the nets whose wires are in the way; those lose their wires
-# and are routed again with every other net held, at most this many times
+# The trial route of the changed nets with every other wire held
+# (flow/eco_route_held.tcl) reroutes the nets that its markers name, with
+# the rest held, at most this many times (flow/eco_drt.tcl)
 export ECO_RELEASE_ROUNDS ?= 2
 
 # The clock hookup of the new registers runs in the placement stage, ahead
@@ -65,7 +64,7 @@ $(eval $(call backend_stage,$(ECO_LEVEL),synth,1_synth.v,$(ECO_RTL) flow/synth.t
 $(eval $(call backend_stage,$(ECO_LEVEL),patch,eco_1_patch.odb,$(FROZEN)/6_final.odb $(FROZEN)/1_synth.v $(FROZEN)/4_scan.chains $(ECO_BUILD)/1_synth.v $(ECO_PATCH_TCL),LEVEL=vf_slice FROZEN=$(FROZEN) $(OPENROAD) flow/eco_patch.tcl,MACRO_CELL))
 $(eval $(call backend_stage,$(ECO_LEVEL),place,eco_2_place.odb,$(ECO_BUILD)/eco_1_patch.odb constraints/vf_slice.func.sdc $(ECO_PLACE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_place.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN))
 $(eval $(call backend_stage,$(ECO_LEVEL),route,eco_3_route.odb,$(ECO_BUILD)/eco_2_place.odb constraints/vf_slice.func.sdc $(ECO_ROUTE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_route.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_ROUTE_SCOPE ECO_SETUP_MARGIN))
-$(eval $(call backend_stage,$(ECO_LEVEL),repair,5_4_eco.odb,$(ECO_BUILD)/eco_3_route.odb constraints/vf_slice.func.sdc $(ECO_REPAIR_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_repair.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN ECO_RELEASE_ROUNDS))
+$(eval $(call backend_stage,$(ECO_LEVEL),repair,5_4_eco.odb,$(ECO_BUILD)/eco_3_route.odb constraints/vf_slice.func.sdc $(ECO_REPAIR_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_repair.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN))
 $(eval $(call backend_stage,$(ECO_LEVEL),swap,5_5_swap.odb,$(ECO_BUILD)/5_4_eco.odb constraints/vf_slice.func.sdc $(SWAP_TCL),LEVEL=vf_slice $(OPENROAD) flow/swap.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD))
 $(eval $(call backend_stage,$(ECO_LEVEL),fill,6_final.odb,$(ECO_BUILD)/5_5_swap.odb constraints/vf_slice.func.sdc $(FILL_TCL),LEVEL=vf_slice $(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) FILL_CELLS))
 $(eval $(call backend_stage,$(ECO_LEVEL),final,6_final.v,$(ECO_BUILD)/6_final.odb constraints/vf_slice.func.sdc $(FINAL_TCL),LEVEL=vf_slice $(OPENROAD) flow/final.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS)))
@@ -75,7 +74,7 @@ $(eval $(call backend_stage,$(ECO_LEVEL),gds,6_final.gds,$(ECO_BUILD)/6_final.od
 # held as it is (flow/eco_route_held.tcl), into build/vf_slice_eco_held
 .PHONY: vf_slice_eco-route-held
 vf_slice_eco-route-held: $(ECO_BUILD)/eco_2_place.odb
-	$(call run_stage,vf_slice_eco_held,route,LEVEL=vf_slice FROM=$(ECO_BUILD) ECO_RELEASE_ROUNDS=0 $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_route_held.tcl)
+	$(call run_stage,vf_slice_eco_held,route,LEVEL=vf_slice FROM=$(ECO_BUILD) $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_route_held.tcl)
 
 # ----------------------------------------------------------------------------
 # Views of the changed slice

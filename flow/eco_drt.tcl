@@ -16,6 +16,13 @@
 # nets (in odb::dbITerm::setAccessPoint), runs before they are held. A held
 # net loses the guides of earlier global routes: the router reads guides of
 # special nets too, and lays out again a special net that has them.
+#
+# The held route serves the trial of flow/eco_route_held.tcl alone. On build
+# C it did not converge: a held route of 28 nets, taken off a routed slice
+# at random, had 191 markers a third of the way through its first pass and
+# stopped on DRT-1231 at a held net's pin, so the holding itself makes
+# markers that this script does not explain. The ECO's stages route with
+# eco_detailed_route, among wires that the router can move.
 
 # The detailed route of a changed, routed slice can stop on a pin without
 # access point (DRT-1231), on a net that the change did not touch: on build

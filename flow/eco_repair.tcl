@@ -106,6 +106,7 @@ foreach inst [$block getInsts] {
 }
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $::env(ROUTE_ADJUSTMENT)
 set locked_masters [masters_of $locked]
+global_route -start_incremental
 # Nets of the pins over their slew limit, with the test controls lifted
 proc slew_violation_nets {} {
   unset_case_analysis [get_ports {test_mode scan_en}]
@@ -247,14 +248,15 @@ foreach name $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_4_eco.congestion.rpt
 
-# Only the nets that the repair changed are routed again, every other signal
-# net's wires held as they are (flow/eco_drt.tcl); the nets at the pins of
-# flow/eco_repair_clear.txt lose their wires first
+# The route stage laid every net out, so only the nets that the repair
+# changed are routed again, from their new guides, among the others' wires,
+# and those at the pins of flow/eco_repair_clear.txt from their old guides
 source flow/eco_drt.tcl
 set named [eco_wires_off_pins [eco_pins_of_file flow/eco_repair_clear.txt]]
-set cleared [eco_held_route $reports/5_4_eco.congestion.rpt $reports/5_4_eco.drc.rpt \
-  $reports/5_4_eco $build/logs/repair.log]
+set cleared [eco_detailed_route $reports/5_4_eco.drc.rpt $reports/5_4_eco $build/logs/repair.log]
 set changed [lsort -unique [concat $changed $named $cleared]]
 puts "eco_repair: [llength $named] nets at the pins of flow/eco_repair_clear.txt and\
   [llength $cleared] at pins named by the router lost their wires"
