@@ -38,6 +38,10 @@ export ECO_ROUTE_SCOPE ?= all
 # the rest held, at most this many times (flow/eco_drt.tcl)
 export ECO_RELEASE_ROUNDS ?= 2
 
+# The repair stage's route runs again from the nets that its markers name,
+# at most this many times (flow/eco_drt.tcl)
+export ECO_FINISH_ROUNDS ?= 3
+
 # The clock hookup of the new registers runs in the placement stage, ahead
 # of its repair, and again in the repair on extracted parasitics for what
 # that repair moved. A new register takes a clock leaf within
@@ -64,7 +68,7 @@ $(eval $(call backend_stage,$(ECO_LEVEL),synth,1_synth.v,$(ECO_RTL) flow/synth.t
 $(eval $(call backend_stage,$(ECO_LEVEL),patch,eco_1_patch.odb,$(FROZEN)/6_final.odb $(FROZEN)/1_synth.v $(FROZEN)/4_scan.chains $(ECO_BUILD)/1_synth.v $(ECO_PATCH_TCL),LEVEL=vf_slice FROZEN=$(FROZEN) $(OPENROAD) flow/eco_patch.tcl,MACRO_CELL))
 $(eval $(call backend_stage,$(ECO_LEVEL),place,eco_2_place.odb,$(ECO_BUILD)/eco_1_patch.odb constraints/vf_slice.func.sdc $(ECO_PLACE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_place.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN))
 $(eval $(call backend_stage,$(ECO_LEVEL),route,eco_3_route.odb,$(ECO_BUILD)/eco_2_place.odb constraints/vf_slice.func.sdc $(ECO_ROUTE_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_route.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_ROUTE_SCOPE ECO_SETUP_MARGIN))
-$(eval $(call backend_stage,$(ECO_LEVEL),repair,5_4_eco.odb,$(ECO_BUILD)/eco_3_route.odb constraints/vf_slice.func.sdc $(ECO_REPAIR_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_repair.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN))
+$(eval $(call backend_stage,$(ECO_LEVEL),repair,5_4_eco.odb,$(ECO_BUILD)/eco_3_route.odb constraints/vf_slice.func.sdc $(ECO_REPAIR_TCL),LEVEL=vf_slice $(vf_slice_REPAIR_ENV) $(OPENROAD) flow/eco_repair.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD ECO_HOLD_MARGIN ECO_LEAF_REACH ECO_LEAF_FANOUT ECO_LEAF_SKEW ECO_SETUP_MARGIN ECO_FINISH_ROUNDS))
 $(eval $(call backend_stage,$(ECO_LEVEL),swap,5_5_swap.odb,$(ECO_BUILD)/5_4_eco.odb constraints/vf_slice.func.sdc $(SWAP_TCL),LEVEL=vf_slice $(OPENROAD) flow/swap.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) ECO_HOLD_GUARD))
 $(eval $(call backend_stage,$(ECO_LEVEL),fill,6_final.odb,$(ECO_BUILD)/5_5_swap.odb constraints/vf_slice.func.sdc $(FILL_TCL),LEVEL=vf_slice $(OPENROAD) flow/fill.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS) FILL_CELLS))
 $(eval $(call backend_stage,$(ECO_LEVEL),final,6_final.v,$(ECO_BUILD)/6_final.odb constraints/vf_slice.func.sdc $(FINAL_TCL),LEVEL=vf_slice $(OPENROAD) flow/final.tcl,$(BACKEND_SETTINGS) $(vf_slice_SETTINGS)))

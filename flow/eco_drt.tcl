@@ -248,6 +248,44 @@ proc eco_marker_nets {drc_report} {
   return [lsort -unique $names]
 }
 
+# Markers that the detailed route leaves name the nets whose wires are in
+# the way: those lose their wires and the route runs again, at most
+# ECO_FINISH_ROUNDS times. Frozen clock nets keep their wires in the first
+# round, so that the other net of a marker moves. On build C (1dc6812) the
+# repair stage's route of 86 changed nets left 374 markers after its eighth
+# pass (1,365, 815, 791, 414, 377, ...), spread over the logic. Returns the
+# nets that lost their wires.
+proc eco_finish_route {drc_report attempt_prefix stage_log} {
+  set block [ord::get_db_block]
+  set cleared {}
+  for {set round 1} {$round <= $::env(ECO_FINISH_ROUNDS)} {incr round} {
+    set violations [detailed_route_num_drvs]
+    if {!$violations} {
+      break
+    }
+    set names {}
+    foreach name [eco_marker_nets $drc_report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {$round == 1 && [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      lappend names $name
+    }
+    puts "eco_drt: finishing round $round, $violations markers, [llength $names] nets that\
+      they name lose their wires"
+    if {![llength $names]} {
+      break
+    }
+    set cleared [concat $cleared $names \
+      [eco_detailed_route $drc_report $attempt_prefix.finish$round $stage_log]]
+  }
+  return $cleared
+}
+
 # Route of the nets without wires, every other signal net held: pin access,
 # global and detailed route. Where the route leaves markers, the nets that
 # they name lose their wires and are routed again with every other net held,

@@ -257,6 +257,8 @@ global_route -end_incremental -allow_congestion \
 source flow/eco_drt.tcl
 set named [eco_wires_off_pins [eco_pins_of_file flow/eco_repair_clear.txt]]
 set cleared [eco_detailed_route $reports/5_4_eco.drc.rpt $reports/5_4_eco $build/logs/repair.log]
+set cleared [concat $cleared [eco_finish_route $reports/5_4_eco.drc.rpt $reports/5_4_eco \
+  $build/logs/repair.log]]
 set changed [lsort -unique [concat $changed $named $cleared]]
 puts "eco_repair: [llength $named] nets at the pins of flow/eco_repair_clear.txt and\
   [llength $cleared] at pins named by the router lost their wires"
