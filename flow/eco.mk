@@ -29,8 +29,8 @@ ECO_REPAIR_TCL := flow/load.tcl flow/eco_repair.tcl flow/eco_nets.tcl flow/extra
 # req_data[18]") with 1,118 markers left. The frozen flow's repair
 # (flow/eco.tcl) routes every net again for the same reason. A route of the
 # changed nets with every other wire held as special wires
-# (flow/eco_route_held.tcl, make vf_slice_eco-route-held) did not converge
-# on build C: see runs/vf_slice_eco.rst.
+# (flow/eco_route_held.tcl, make vf_slice_eco-route-held) was stopped for
+# time on build C: see runs/vf_slice_eco.rst, section 17.
 export ECO_ROUTE_SCOPE ?= all
 
 # The trial route of the changed nets with every other wire held
