@@ -303,6 +303,30 @@ it. The following table gives every run so far and names its record.
      - not recorded (global route of every net)
      - 0 after pass 6 of the route, 0 after the repair's route
      - 3,766 cells added, 0 moved, 21,047 nets rerouted; clock slew 94.6 ps at TT (27 pins), 1 data pin at 320.1 ps
+   * - slice ECO held-route trials on build C's placement, commits 4eb843f and 6ccfd4c (``runs/vf_slice_eco.rst``, section 17)
+     - route of the changed nets alone, every other wire held; stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 15,581 and 3,998 after two passes; 17,058 after one pass with the old guides cleared
+     - stopped for time, not seen to end
+   * - slice ECO second route on build C, commits f79d9c2 (route) and 1dc6812 (repair) (``runs/vf_slice_eco.rst``, sections 17 and 18)
+     - route of every net with untouched clock nets kept, repair, fill, GDS, sign-off FAIL (goals open, record missing, stale pending rows)
+     - +14.5 ps, sign-off
+     - 0.0 ps
+     - +0.9 ps FF, sign-off
+     - 0 after the global route's repair
+     - 0 after pass 7 of the route; 374 after the repair's route
+     - 3,729 cells added, 0 moved, 22,625 nets rerouted; clock slew 42.4 ps at TT; every design check passes
+   * - top with that changed slice, and flat timing of both, commits eee03d0 and ce95904 (``runs/vf_slice_eco.rst``, section 18)
+     - top retimed on the changed views, final, GDS, sign-off FAIL (levels, record); flat timing
+     - +29.6 ps top, sign-off; +24.9 ps flat
+     - 0.0 ps
+     - +7.5 ps top, sign-off; +4.5 ps flat FF
+     - not applicable
+     - top unchanged
+     - flat: slice 2 ``req_valid`` 460.3 ps against its 444 ps share on the slice's side
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -317,10 +341,12 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 2 Not yet run
 =============
 
-The late change of the Tacora-VF specification, section 13, has been
-placed, routed, filled and streamed to GDS on build A's routed slice, and
-its first sign-off failed (``runs/vf_slice_eco.rst``, section 13). On build
-C it is placed and routed with the clock hookup ahead of the placement
-repair, routed, repaired and signed off, and fails on setup, clock slew,
-one data slew and the frozen clock tree check (``runs/vf_slice_eco.rst``,
-section 16); the top's sign-off with the changed slice has no result.
+The late change of the Tacora-VF specification, section 13, passes every
+design check of the sign-off command at both levels on build C's second
+route, but is not signed off: its goals of cells added and nets rerouted
+are missed, the record has no row of either changed level, and the repair
+stage left 374 router markers, for which a rerun of the repair stage with
+finishing rounds (commit eee03d0) had not ended when this was written
+(``runs/vf_slice_eco.rst``, sections 17 to 19). The scan and reset
+simulations on the changed netlists, the hand-off views and the release
+were not run.

@@ -14,44 +14,41 @@ times, and the top `vf_top`.
 ![Routed slice of build A (commit 5fba67f): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_route.png)
 
 **Status: the frozen design is signed off at both levels; the late change
-is not, and release 1.0 is not made.** In build A, a clean build of commit
-5fba67f, the slice passed the sign-off command, with the record written and
-then compared, and its top passed after a rebuild from its tree stage with
-the fix of commit e6b4c95. Build B, a second clean clone, repeats build A at
-every stage of both levels except 8 bytes of the slice's global-route
-database. Build C, a clean checkout of commit 5ead6a2 built from an empty
-folder on a replaced machine, repeats build A's route markers and every
-sign-off figure: `SIGNOFF PASS vf_slice` and `SIGNOFF PASS vf_top` with the
-record compared, flat timing of both modes at SS and FF with every pin group
-within its share, and the scan shift and reset simulations passing; its
-stage digests are kept in `runs/build_c.manifest`. The target script misses
-two clock targets on builds A and C (the slices' skew by 1.0 ps and their
-offset from the top by up to 13.9 ps). The late change of specification
-section 13 is specified, reviewed, modelled, and verified in simulation on
-its patched RTL at both levels. Its ECO on build A's routed slice was
-routed with no marker and streamed to GDS but failed sign-off (`SIGNOFF
-FAIL vf_slice_eco`: clock slew on 200 new flip-flops' clock pins, setup
--1.5 ps, shift hold -12.6 ps, three data slews, and both goals;
-`runs/vf_slice_eco.rst`, section 13). The placement stage now hangs each
-new register on a clock leaf beside it before its repair, with a branch
-buffer where a tree net takes several new leaves (commit abbf069), and the
-repair stage keeps frozen cells at their width through the timing graph and
-mends long scan-enable nets. On build C the change was placed (setup +10.2
-ps, hold +10.0 ps at FF, no slew violation, new registers a median 8.0 um
-from their leaf buffer), routed with no marker, repaired and routed again,
-and signed off: `SIGNOFF FAIL vf_slice_eco` on setup -59.0 ps (a gate clone
-of the repair stage legalized 48 um from its driver), clock slew 94.6 ps at
-TT on 27 frozen clock pins, one data pin at 320.1 ps, and the frozen clock
-tree check on the hookup's 28 new clock buffers, with hold passing in both
-modes and every other check passed but `record`, which has no row of the
-changed slice yet (`runs/vf_slice_eco.rst`, section 16).
-The repair stage now repairs setup without gate cloning (commit
-60bedfd; its rerun on build C had not ended when this was written), and the
-route stage keeps the wires of clock nets that the change does not touch
-(commit f79d9c2, not yet run). The top with the changed slice, flat timing
-of the changed design and the hand-off views were not run on it. The goals of cells added (3,766 against
-3,700) and nets rerouted (21,047 against 6,000) are missed. Open items are listed in
-`signoff/pending`.
+passes every design check at both levels but is not signed off, and release
+1.0 is not made.** In build A, a clean build of commit 5fba67f, the slice
+passed the sign-off command, with the record written and then compared, and
+its top passed after a rebuild from its tree stage with the fix of commit
+e6b4c95. Build B, a second clean clone, repeats build A at every stage of
+both levels except 8 bytes of the slice's global-route database. Build C, a
+clean checkout of commit 5ead6a2 built from an empty folder on a replaced
+machine, repeats build A's route markers and every sign-off figure:
+`SIGNOFF PASS vf_slice` and `SIGNOFF PASS vf_top` with the record compared,
+flat timing of both modes at SS and FF with every pin group within its
+share, and the scan shift and reset simulations passing; its stage digests
+are kept in `runs/build_c.manifest`. The target script misses two clock
+targets on builds A and C (the slices' skew by 1.0 ps and their offset from
+the top by up to 13.9 ps). The late change of specification section 13 is
+specified, reviewed, modelled, and verified in simulation on its patched RTL
+at both levels, and taken as an ECO on build C's routed slice. Its second
+route (every net again, with the frozen clock nets that no new cell touches
+kept; commit 1dc6812) passes every check of the sign-off command but the
+goals and the record: setup +14.5 ps at SS, hold +0.9 ps at FF, clock slew
+42.4 ps at TT, no data slew over the limit, the frozen ports, pins, outline,
+placement and clock tree kept, equivalence, LVS, DRC, IR drop, bench,
+mutants and gate-level simulation (`runs/vf_slice_eco.rst`, section 18).
+The goals are missed: 3,729 cells added against 3,700, and 22,625 nets
+rerouted against 6,000, since the route lays out every net again; routes of
+the changed nets alone did not end in the time given
+(`runs/vf_slice_eco.rst`, section 17). Its repair stage left 374 router
+markers, which the sign-off command's checks do not see; the repair stage
+now routes the nets that they name again (commit eee03d0), and that run had
+not ended when this was written. The top timed with the changed slice's
+views passes every check but `levels`, which reads the slice's failing
+verdict, and the record (setup +29.6 ps, hold +7.5 ps). Flat timing of the
+changed design meets setup and hold in both modes at SS and FF, but slice
+2's `req_valid` takes 460.3 ps inside the slice against its 444 ps share.
+The hand-off views, the scan and reset simulations on the changed netlists
+and the release were not run. Open items are listed in `signoff/pending`.
 
 ![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
@@ -84,7 +81,9 @@ commit 5fba67f.
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | build A: slice PASS (record compared), top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew); builds B and C: both levels PASS with the record compared | `runs/signoff.rst` | 5fba67f; e6b4c95; f24e907; 5ead6a2 |
 | Repeatability, clean builds at eight threads | the same outputs | builds A and B: every stage of both levels the same, but 8 bytes of the slice's global-route database; build C on a new machine: the same route markers and sign-off figures, record compared (its digests in `runs/build_c.manifest`) | `scripts/compare_builds.py`, builds A, B and C; `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2 |
-| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | SIGNOFF FAIL: setup -59.0 ps, clock slew 94.6 ps at TT on 27 pins, 1 data pin at 320.1 ps, frozen clock tree (28 new clock buffers unlisted); hold passes; 3,766 cells added, 21,047 nets rerouted, 0 moved; routed with 0 markers, DRC, LVS, IR and equivalence pass | sign-off of `vf_slice_eco`, build C; `runs/vf_slice_eco.rst`, section 16 | 78421a5 |
+| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | every design check passes: setup +14.5 ps, hold +0.9 ps, clock slew 42.4 ps at TT, frozen checks, DRC, LVS, IR, equivalence; goals missed: 3,729 cells added, 22,625 nets rerouted, 0 moved; not signed off (goals open, no record row); 374 router markers left by the repair stage | sign-off of `vf_slice_eco`, build C, second route; `runs/vf_slice_eco.rst`, section 18 | 1dc6812 |
+| Top with the changed slice | SIGNOFF PASS | every check passes but `levels` (the slice's verdict) and the record: setup +29.6 ps, hold +7.5 ps | sign-off of `vf_top_eco` on the views of that slice, build C | eee03d0 |
+| Flat timing and budgets, changed design | no negative slack, every pin group within its share | setup +24.9 ps at SS, hold +4.5 ps at FF in both modes; 44 of 45 groups within their share, slice 2 `req_valid` 460.3 ps against 444 ps on the slice's side (fails) | `make flat-timing-eco`, build C, second route | ce95904 |
 | Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
 
 ## Tools
@@ -124,6 +123,7 @@ placement on the slice's clock tree stage (`make ci-eco`). CI runs it through
 | `make check-targets` | channel width, summed drop, utilization, SLVT share and the clock targets of both levels |
 | `make eco-src` | the late change's patches in `eco/` applied to a copy of the sources in `build/eco/src` |
 | `make vf_slice_eco` | the late change as an ECO on the routed slice, in `build/vf_slice_eco/` (`ECO_ROUTE_SCOPE` = `all`, the default, routes every net again; `changed` routes the changed nets alone) |
+| `make vf_slice_eco-route-held` | trial, not a stage: the changed nets routed alone with every other wire held, into `build/vf_slice_eco_held/` |
 | `make ci-eco` | the ECO's synthesis, patch and placement on a copy of the slice's `5_1_cts.odb`, which stands in for the routed slice, in `build/ci_eco/`, with the check that every new cell is placed and no frozen cell moved or removed |
 | `make vf_top_eco-views` | the signed-off top timed with the changed slice's views, with its netlist, parasitics and GDS, in `build/vf_top_eco/vf_top/` |
 | `make flat-timing-eco`, `make check-targets-eco` | flat timing with the budget table, and the target script, on the changed design |
