@@ -327,6 +327,14 @@ it. The following table gives every run so far and names its record.
      - not applicable
      - top unchanged
      - flat: slice 2 ``req_valid`` 460.3 ps against its 444 ps share on the slice's side
+   * - slice ECO repair with finishing rounds on the second route, commit eee03d0, the top with it, flat timing and DFT at 64c7de7 (``runs/vf_slice_eco.rst``, section 18)
+     - repair, fill, GDS, sign-off FAIL (record; goals open); top sign-off FAIL (levels, record); flat timing; scan and reset PASS
+     - +16.0 ps slice, +29.6 ps top, sign-off; +27.2 ps flat
+     - 0.0 ps
+     - +1.5 ps slice, +7.5 ps top FF, sign-off; +5.0 ps flat FF
+     - not applicable
+     - 0 after pass 6 of the repair's route
+     - 3,729 cells added, 22,625 nets rerouted; flat: slice 2 ``req_valid`` 460.3 ps against 444 ps
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -344,9 +352,6 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 The late change of the Tacora-VF specification, section 13, passes every
 design check of the sign-off command at both levels on build C's second
 route, but is not signed off: its goals of cells added and nets rerouted
-are missed, the record has no row of either changed level, and the repair
-stage left 374 router markers, for which a rerun of the repair stage with
-finishing rounds (commit eee03d0) had not ended when this was written
-(``runs/vf_slice_eco.rst``, sections 17 to 19). The scan and reset
-simulations on the changed netlists, the hand-off views and the release
-were not run.
+are missed and the record has no row of either changed level
+(``runs/vf_slice_eco.rst``, sections 17 to 19). The hand-off views and the
+release were not run.

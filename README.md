@@ -31,24 +31,22 @@ the top by up to 13.9 ps). The late change of specification section 13 is
 specified, reviewed, modelled, and verified in simulation on its patched RTL
 at both levels, and taken as an ECO on build C's routed slice. Its second
 route (every net again, with the frozen clock nets that no new cell touches
-kept; commit 1dc6812) passes every check of the sign-off command but the
-goals and the record: setup +14.5 ps at SS, hold +0.9 ps at FF, clock slew
-42.4 ps at TT, no data slew over the limit, the frozen ports, pins, outline,
-placement and clock tree kept, equivalence, LVS, DRC, IR drop, bench,
-mutants and gate-level simulation (`runs/vf_slice_eco.rst`, section 18).
-The goals are missed: 3,729 cells added against 3,700, and 22,625 nets
-rerouted against 6,000, since the route lays out every net again; routes of
-the changed nets alone did not end in the time given
-(`runs/vf_slice_eco.rst`, section 17). Its repair stage left 374 router
-markers, which the sign-off command's checks do not see; the repair stage
-now routes the nets that they name again (commit eee03d0), and that run had
-not ended when this was written. The top timed with the changed slice's
-views passes every check but `levels`, which reads the slice's failing
-verdict, and the record (setup +29.6 ps, hold +7.5 ps). Flat timing of the
-changed design meets setup and hold in both modes at SS and FF, but slice
-2's `req_valid` takes 460.3 ps inside the slice against its 444 ps share.
-The hand-off views, the scan and reset simulations on the changed netlists
-and the release were not run. Open items are listed in `signoff/pending`.
+kept; commit f79d9c2) and repair (commit eee03d0, routed with no marker)
+pass every check of the sign-off command but the goals and the record:
+setup +16.0 ps at SS, hold +1.5 ps at FF, clock slew 42.4 ps at TT, no data
+slew over the limit, the frozen ports, pins, outline, placement and clock
+tree kept, equivalence, LVS, DRC, IR drop, bench, mutants and gate-level
+simulation (`runs/vf_slice_eco.rst`, section 18). The goals are missed:
+3,729 cells added against 3,700, and 22,625 nets rerouted against 6,000,
+since the route lays out every net again; routes of the changed nets alone
+were stopped for time (`runs/vf_slice_eco.rst`, section 17). The top timed
+with the changed slice's views passes every check but `levels`, which reads
+the slice's verdict, and the record (setup +29.6 ps, hold +7.5 ps). Flat
+timing of the changed design meets setup (+27.2 ps) and hold (+5.0 ps) in
+both modes at SS and FF, but slice 2's `req_valid` takes 460.3 ps inside the
+slice against its 444 ps share. The scan shift and reset simulations pass
+on the changed netlists. The hand-off views and the release were not run.
+Open items are listed in `signoff/pending`.
 
 ![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
 
@@ -81,9 +79,10 @@ commit 5fba67f.
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | build A: slice PASS (record compared), top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew); builds B and C: both levels PASS with the record compared | `runs/signoff.rst` | 5fba67f; e6b4c95; f24e907; 5ead6a2 |
 | Repeatability, clean builds at eight threads | the same outputs | builds A and B: every stage of both levels the same, but 8 bytes of the slice's global-route database; build C on a new machine: the same route markers and sign-off figures, record compared (its digests in `runs/build_c.manifest`) | `scripts/compare_builds.py`, builds A, B and C; `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2 |
-| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | every design check passes: setup +14.5 ps, hold +0.9 ps, clock slew 42.4 ps at TT, frozen checks, DRC, LVS, IR, equivalence; goals missed: 3,729 cells added, 22,625 nets rerouted, 0 moved; not signed off (goals open, no record row); 374 router markers left by the repair stage | sign-off of `vf_slice_eco`, build C, second route; `runs/vf_slice_eco.rst`, section 18 | 1dc6812 |
-| Top with the changed slice | SIGNOFF PASS | every check passes but `levels` (the slice's verdict) and the record: setup +29.6 ps, hold +7.5 ps | sign-off of `vf_top_eco` on the views of that slice, build C | eee03d0 |
-| Flat timing and budgets, changed design | no negative slack, every pin group within its share | setup +24.9 ps at SS, hold +4.5 ps at FF in both modes; 44 of 45 groups within their share, slice 2 `req_valid` 460.3 ps against 444 ps on the slice's side (fails) | `make flat-timing-eco`, build C, second route | ce95904 |
+| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | every design check passes: setup +16.0 ps, hold +1.5 ps, clock slew 42.4 ps at TT, frozen checks, DRC, LVS, IR, equivalence, routed with 0 markers; goals missed: 3,729 cells added, 22,625 nets rerouted, 0 moved; not signed off (goals open, no record row) | sign-off of `vf_slice_eco`, build C, second route; `runs/vf_slice_eco.rst`, section 18 | eee03d0 |
+| Top with the changed slice | SIGNOFF PASS | every check passes but `levels` (the slice's verdict) and the record: setup +29.6 ps, hold +7.5 ps | sign-off of `vf_top_eco` on the views of that slice, build C | 64c7de7 |
+| Flat timing and budgets, changed design | no negative slack, every pin group within its share | setup +27.2 ps at SS, hold +5.0 ps at FF in both modes; 44 of 45 groups within their share, slice 2 `req_valid` 460.3 ps against 444 ps on the slice's side (fails) | `make flat-timing-eco`, build C, second route | 64c7de7 |
+| Scan shift and reset, changed netlists | pass | SCAN PASS and RESET PASS at both levels | `make dft DFT_STAGE=6_final.v` on `vf_slice_eco` and `vf_top_eco` | 64c7de7 |
 | Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
 
 ## Tools
