@@ -17,11 +17,13 @@
 # net loses the guides of earlier global routes: the router reads guides of
 # special nets too, and lays out again a special net that has them.
 #
-# The held route serves the trial of flow/eco_route_held.tcl alone. On build
-# C it did not converge: a held route of 28 nets, taken off a routed slice
-# at random, had 191 markers a third of the way through its first pass and
-# stopped on DRT-1231 at a held net's pin, so the holding itself makes
-# markers that this script does not explain. The ECO's stages route with
+# The held route serves the trial of flow/eco_route_held.tcl alone, which
+# has not routed clean: on build C a held route of 28 nets, taken off a
+# routed slice at random, had 191 markers a third of the way through its
+# first pass and stopped on DRT-1231 at a held net's pin, so the holding
+# itself makes markers that this script does not explain, and the trial of
+# every changed net was stopped for time with markers left
+# (runs/vf_slice_eco.rst, section 17). The ECO's stages route with
 # eco_detailed_route, among wires that the router can move.
 
 # The detailed route of a changed, routed slice can stop on a pin without

@@ -144,8 +144,9 @@ proc repair_setup {} {
 # A frozen cell that the repair made wider cannot be legalized in its place
 # and takes its old master back; the slew and setup repairs then run again
 # with those cells held, so that they buffer and size the new logic
-# instead. Returns the number of widenings taken back.
-proc repair_held {locked_masters parasitics} {
+# instead. With hold 0, hold is not repaired. Returns the number of
+# widenings taken back.
+proc repair_held {locked_masters parasitics {hold 1}} {
   global level
   set block [ord::get_db_block]
   repair_slew
@@ -172,7 +173,9 @@ proc repair_held {locked_masters parasitics} {
       $inst setDoNotTouch 0
     }
   }
-  repair_hold constraints/$level.func.sdc
+  if {$hold} {
+    repair_hold constraints/$level.func.sdc
+  }
   incr reverted [keep_locked_widths $locked_masters]
   estimate_parasitics -$parasitics
   return $reverted

@@ -48,10 +48,12 @@ if {[llength $rehung]} {
 # Misses on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Setup and slew must not miss. A repair here routes every signal net again
-# (about two hours on the slice), while the swap stage after it mends hold
-# under the guard with slower flavours and no routing, so hold alone is left
-# to the swap stage
+# Setup, slew and hold must not miss. A repair here routes the nets that it
+# changes again, with the detailed router working through the whole slice
+# (about an hour on build C), while the swap stage after it mends hold under
+# the guard with slower flavours and no routing, so hold that is met but
+# under the guard is left to the swap stage. The route stage repairs no
+# hold (flow/eco_route.tcl), so hold that misses is repaired here
 set misses {}
 set hold_short {}
 foreach corner {slow fast} {
@@ -59,7 +61,10 @@ foreach corner {slow fast} {
   if {[sta::worst_slack_scene $scene max] < 0} {
     lappend misses "$corner setup"
   }
-  if {1e12 * [sta::worst_slack_scene $scene min] < $::env(ECO_HOLD_GUARD)} {
+  set hold_slack [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+  if {$hold_slack < 0} {
+    lappend misses "$corner hold"
+  } elseif {$hold_slack < $::env(ECO_HOLD_GUARD)} {
     lappend hold_short "$corner hold"
   }
 }
@@ -216,13 +221,28 @@ set held [repair_setup_held $locked_masters]
 puts "eco_repair: [llength $held] widened locked cells take their old masters back and are held"
 source flow/hold_repair.tcl
 set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
-repair_hold constraints/$level.func.sdc
+
+# Hold with the nets from the data inputs to their port buffers held, as
+# the top's repair holds them (flow/hold_repair.tcl): a hold cell on such a
+# net delays every load of the port. On build C (f79d9c2) the route stage's
+# hold7280, on the req_valid port net, added 103.6 ps to the path into
+# u_ingress.u_copy_gate's clock gate, and slice 2's req_valid took 460.3 ps
+# inside the slice in flat timing against its 444 ps share
+proc repair_hold_ports_held {sdc} {
+  set block [ord::get_db_block]
+  set port_nets [get_nets [lmap port [boundary_inputs] {
+    [[$block findBTerm [get_full_name $port]] getNet] getName}]]
+  set_dont_touch $port_nets
+  repair_hold $sdc
+  unset_dont_touch $port_nets
+}
+repair_hold_ports_held constraints/$level.func.sdc
 # A hold cell can drive a long wire: on build A (d2a63c0) hold5809 left
 # u_issue.line_high[0][57]'s scan input at 331.3 ps against 320 ps at SS.
 # Slew is repaired again after hold, and hold once more
 repair_slew
 repair_slew_nets
-repair_hold constraints/$level.func.sdc
+repair_hold_ports_held constraints/$level.func.sdc
 foreach inst $held {
   $inst setDoNotTouch 0
 }

@@ -60,9 +60,18 @@ if {$scope eq "all"} {
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/eco_3_route.congestion.rpt
 
-  # Repair on global-route parasitics, as the frozen slice had at this
-  # point (flow/route.tcl), with every placed cell locked and the frozen
-  # cells' widths held, so that only the repair's own cells are legalized
+  # Repair of slew and setup on global-route parasitics, as the frozen
+  # slice had at this point (flow/route.tcl), with every placed cell locked
+  # and the frozen cells' widths held, so that only the repair's own cells
+  # are legalized. Hold is left to the repair stage on extracted
+  # parasitics. On build C (f79d9c2) the hold repair here put 75 buffers on
+  # global-route estimates, and on the extracted final database each of
+  # their paths would have held 11.1 ps or more without its buffer (delay
+  # of the buffer taken from the path's hold slack); 74 of them were on
+  # frozen paths, and hold7280 on the req_valid port net, ahead of its
+  # port buffer, added 103.6 ps to the path into u_ingress.u_copy_gate's
+  # clock gate, which took slice 2's req_valid 15.9 ps over its share in
+  # flat timing
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
   source flow/hold_repair.tcl
@@ -77,7 +86,7 @@ if {$scope eq "all"} {
       lappend locked $inst
     }
   }
-  set reverted [repair_held [masters_of $locked] global_routing]
+  set reverted [repair_held [masters_of $locked] global_routing 0]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/eco_3_route.repair.rpt
