@@ -184,8 +184,18 @@ CI_OUT := $(BUILD_ROOT)/ci
 .PHONY: check check-lock check-model check-bench-slice check-bench-top check-trace \
         check-proofs check-slvt check-early check-bench-slice-eco check-bench-top-eco
 
-check: check-lock check-model check-bench-slice check-bench-top check-trace check-proofs \
-       ci-flow check-slvt check-early ci-eco check-bench-slice-eco check-bench-top-eco
+# The benches and mutants run beside the flow, each group in order, after
+# the patched sources are written once
+check: check-lock check-model check-trace check-proofs
+	$(MAKE) eco-src
+	$(MAKE) -j2 --output-sync=recurse check-benches check-flow
+
+.PHONY: check-benches check-flow
+check-benches:
+	$(MAKE) -j1 check-bench-slice check-bench-top check-bench-slice-eco check-bench-top-eco
+
+check-flow:
+	$(MAKE) -j1 ci-flow check-slvt check-early ci-eco
 
 check-lock:
 	signoff lock
@@ -351,17 +361,19 @@ check-targets-eco:
 # The late change's RTL, testbench and reference models are patches in eco/,
 # applied in name order to a copy of the frozen sources. The copy is written
 # again only where a file's content changes, so that its dates follow content.
+# Each call patches in a folder of its own, since make check runs it from
+# two groups at once.
 ECO_SRC := $(BUILD_ROOT)/eco/src
 
 .PHONY: eco-src
 eco-src:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	@cp -r rtl tb model tests sim $(ECO_SRC).new/
-	@for patch in $(sort $(wildcard eco/*.patch)); do \
-	  patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -F 0 < $$patch \
-	    || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	done
-	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC) && new=$$(mktemp -d $(ECO_SRC).XXXXXX) && \
+	cp -r rtl tb model tests sim $$new/ && \
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+	  patch -s -d $$new -p1 --no-backup-if-mismatch -F 0 < $$patch \
+	    || { echo "eco-src: $$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done && \
+	rsync -rc --delete $$new/ $(ECO_SRC)/ && rm -rf $$new
 
 # The change made on the routed slice, in build/vf_slice_eco
 include flow/eco.mk
