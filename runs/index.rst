@@ -335,6 +335,14 @@ it. The following table gives every run so far and names its record.
      - not applicable
      - 0 after pass 6 of the repair's route
      - 3,729 cells added, 22,625 nets rerouted; flat: slice 2 ``req_valid`` 460.3 ps against 444 ps
+   * - slice ECO on build D (build C's frozen levels), route without hold repair and repair with the port nets held, commit 9f4fb0a; the top with it, flat timing, DFT and targets (``runs/vf_slice_eco.rst``, section 19)
+     - placement (same database as build C), route of every net, repair, fill, GDS, views; slice SIGNOFF OPEN (nets rerouted), top SIGNOFF OPEN (levels); flat timing PASS; scan and reset PASS
+     - +34.7 ps slice, +29.6 ps top, sign-off; +27.3 ps flat
+     - 0.0 ps
+     - +0.0 ps slice, +7.5 ps top FF, sign-off; +3.5 ps flat FF
+     - global route: hold left to the repair (-12.8 ps estimated)
+     - 0 after pass 9 of the route; 0 after pass 5 of the repair's route
+     - 3,666 cells added, 0 moved, 22,546 nets rerouted; every pin group within its share; changed slices' ``clk`` skew 179.3 ps (fails)
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -349,9 +357,8 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 2 Not yet run
 =============
 
-The late change of the Tacora-VF specification, section 13, passes every
-design check of the sign-off command at both levels on build C's second
-route, but is not signed off: its goals of cells added and nets rerouted
-are missed and the record has no row of either changed level
-(``runs/vf_slice_eco.rst``, sections 17 to 19). The hand-off views and the
-release were not run.
+The late change is not signed off: on build D its slice passes every check
+of the sign-off command and its record, but the goal of nets rerouted is
+missed, and the changed slices' skew misses the clock target in flat timing
+(``runs/vf_slice_eco.rst``, sections 19 and 20). A ``make signoff`` from a
+clean clone of the release commit was not run.

@@ -692,7 +692,23 @@ clock targets as on build A, which stay in signoff/pending. The stage
 outputs are compared with build C's manifest in Tacora-VF repeatability,
 section 5.
 
-7 Not checked
+7 Release runs of the frozen levels
+===================================
+
+The frozen levels of build C were run again with the release bars, from a
+checkout of commit 9f4fb0a, whose frozen stages have the same inputs as
+5ead6a2 (``signoff run signoff/LEVEL.toml -j 4 --release --out
+build/signoff_release/LEVEL``). Both passed with the record compared:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+8 Not checked
 =============
 
 The SRAM has a typical timing view only, so paths that touch it are

@@ -172,8 +172,9 @@ def level_drops(folder, level):
     path = os.path.join(folder, "report.json")
     with open(path) as handle:
         report = json.load(handle)
-    if report["name"] != level:
-        raise ValueError(f"{path} is the report of {report['name']}, not {level}")
+    # The changed design's configurations carry the level's name with _eco
+    if report["name"] not in (level, f"{level}_eco"):
+        raise ValueError(f"{path} is the report of {report['name']}, not {level} or {level}_eco")
     check = report["checks"].get("ir")
     if check is None:
         raise ValueError(f"{path}: the run did not include ir")
