@@ -73,6 +73,24 @@ slice's own insertion delay, so that the registers of both levels see
 are given in the Tacora-VF specification, section 6.1, and the figures of
 the current build in section 8 below.
 
+The following table gives the ``clk`` latency of the timing views of build
+D (commit 9f4fb0a), the changed slice's abstract and the top's, from the
+clock pin to the earliest and the latest register, rising edge.
+
+.. table:: Clock latency of the delivered views
+
+   =========  ==========  ==========  ==========
+   View       SS          TT          FF
+   =========  ==========  ==========  ==========
+   vf_slice   105.9 to    81.3 to     66.7 to
+              281.0 ps    214.6 ps    177.0 ps
+   vf_top     186.7 to    142.2 to    113.1 to
+              242.0 ps    184.6 ps    156.9 ps
+   =========  ==========  ==========  ==========
+
+The slice's earliest latency is that of five new registers of the late
+change on early leaves (section 8).
+
 The SoC provides two active-low resets, ``rst_n`` for the ``clk`` domain and
 ``ring_rst_n`` for the ring. Each may be asserted at any time, asynchronously,
 and is released through synchronizers inside the block, so the SoC need not
@@ -161,6 +179,21 @@ its pad. The following assumptions must hold in the SoC.
   so the block's power and IR-drop figures use this assumed value and are
   estimates.
 
+The following table gives the sign-off command's figures of build D at TT,
+with the sustained workload's activity, and the drop of each level at the
+assumed bumps (the slice with ideal supplies at its M6 pins). The top's
+power counts its four slices as macros. The drops of the two levels add.
+
+.. table:: Power and static IR drop, build D (estimates)
+
+   ==============  ==============  ==============  ==============
+   Figure          Slice           Top             Both levels
+   ==============  ==============  ==============  ==============
+   power           32.1 mW         136.5 mW        top's figure
+   drop, VDD       0.27%           1.80%           2.08%
+   drop, VSS       0.34%           2.01%           2.35%
+   ==============  ==============  ==============  ==============
+
 7 Hand-off views
 ================
 
@@ -220,60 +253,61 @@ maximum delay bounds in ``func``, so they have a row of their own.
 
 .. include:: integration_budgets.inc
 
-The following table gives flat timing of build A, whose slice (commit
-5fba67f) is signed off and whose top was built again from its tree stage
-with the flow of commit e6b4c95.
+The following table gives flat timing of build D: the top as signed off,
+with the changed slice of commit 9f4fb0a in every instance
+(``make flat-timing-eco``).
 
-.. table:: Flat timing of build A
+.. table:: Flat timing of build D
 
    ======  ======  ==========  =========
    Mode    Corner  Setup WNS   Hold WNS
    ======  ======  ==========  =========
-   func    SS      +33.1 ps    +18.1 ps
-   func    FF      +282.1 ps   +7.5 ps
-   shift   SS      +751.4 ps   +18.1 ps
-   shift   FF      +879.6 ps   +7.5 ps
+   func    SS      +27.3 ps    +18.1 ps
+   func    FF      +286.4 ps   +3.5 ps
+   shift   SS      +700.0 ps   +18.1 ps
+   shift   FF      +855.1 ps   +3.5 ps
    ======  ======  ==========  =========
 
 The worst setup path runs from the port ``req2_valid`` to
-``u_ingress2.ready``, and the worst hold paths are scan paths between the
-top's registers. The ``clk`` arrival at the flip-flops of each level in
-``func`` at SS, as flat timing counts it, is given in the following table.
+``u_ingress2.ready``, and the worst hold path at FF is a scan path inside
+each slice, from ``u_issue.pending[14]`` into a scan input. The ``clk``
+arrival at the flip-flops of each level in ``func`` at SS, as flat timing
+counts it, is given in the following table.
 
-.. table:: Clock arrival at the flip-flops of build A, SS
+.. table:: Clock arrival at the flip-flops of build D, SS
 
    ============  =========  =========  ==========
    Level         Mean       Skew       Clock pin
    ============  =========  =========  ==========
    top           467.0 ps   37.1 ps
-   slice 0       448.5 ps   56.5 ps    208.8 ps
-   slice 1       489.2 ps   56.5 ps    249.5 ps
-   slice 2       438.1 ps   56.5 ps    197.4 ps
-   slice 3       481.7 ps   56.5 ps    240.5 ps
+   slice 0       458.1 ps   179.3 ps   208.8 ps
+   slice 1       498.8 ps   179.3 ps   249.5 ps
+   slice 2       447.7 ps   179.3 ps   197.4 ps
+   slice 3       491.3 ps   179.3 ps   240.5 ps
    ============  =========  =========  ==========
 
-The slices' skew is 1.0 ps over the 55.5 ps of the specification, section
-6.1, and slices 0 to 2 are 18.5 to 28.9 ps from the top's mean against 15 ps.
-The top balances the slice branches on its global routes, and the extracted
-branches came out 3 to 37 ps faster than estimated there, each by a
-different amount. Both misses stand open with these figures. The SoC's
-clock tree needs only the latency of the Liberty model at the ``clk`` pin.
+Both clock targets of the Tacora-VF specification, section 6.1, are
+missed. Five new registers of the late change hang on leaves of the free
+tree that otherwise feed clock gates and see ``clk`` about 100 ps before
+the slice's other registers, which gives the slices' skew of 179.3 ps
+against 55.5 ps (the frozen slice had 56.5 ps). Slice 1 is 31.8 ps from the
+top's mean against 15 ps, because the top balances the slice branches on
+its global routes, and the extracted branches came out 3 to 37 ps faster
+than estimated there. Every path meets setup and hold with these arrivals.
+The SoC's clock tree needs only the latency of the Liberty model at the
+``clk`` pin.
 
 9 Status
 ========
 
-Both levels of build A are signed off: the slice of commit 5fba67f, and the
-top built again from its tree stage with the flow of commit e6b4c95. A
-second clean build, B, is the same at every stage of both levels, but 8
-bytes of the slice's global-route database, and passes the sign-off command
-at both levels with its figures equal to the record. Flat
-timing of build A meets every path in both modes at SS and FF with every
-pin group within its share, as section 8 gives, and misses the clock targets
-for the slices' skew and offset. The late change (specification, section 13) is specified, reviewed,
-modelled and verified in simulation on its patched RTL at both levels. Its
-ECO on the routed slice has been placed but not routed, because the new
-cells are packed too densely at one place of the slice, so no view of the
-changed slice exists. The software rule of section 4 for the
-release of the hold applies to the changed design only. The power and
+The frozen levels of build C pass the sign-off command with the release
+bars. The delivered design is build D, the late change (specification,
+section 13) taken as an ECO on build C's routed slice at commit 9f4fb0a. It
+passes every design check of the sign-off command at both levels, flat
+timing in both modes at SS and FF with every pin group within its share,
+and the scan shift and reset simulations, but it is not signed off: the
+ECO's own goal of nets rerouted is missed, and the slices' clock skew and
+offset miss their targets (section 8). The software rule of section 4 for
+the release of the hold applies to the changed design only. The power and
 IR-drop figures in these notes rest on the typical-only SRAM model and are
 estimates.

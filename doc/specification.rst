@@ -1411,14 +1411,15 @@ The following table gives the points that are still open.
      - State
      - Section
    * - late change
-     - The dirty-release change of section 13 is specified, modelled and
-       verified in simulation on its patched RTL. Its ECO on the routed
-       slice has run through placement, and its route has stopped twice
-       on a pin without access point.
+     - The dirty-release change of section 13 is taken as an ECO on the
+       routed slice and passes every design check at both levels, but the
+       goal of nets rerouted (22,546 against 6,000) is missed, since the
+       route lays out every net again.
      - 13
-   * - sign-off of the balanced trees
-     - Both levels of build A are signed off, the top after a rebuild
-       with the stretches halved. In flat timing the slices' skew (56.5 ps) and their offset from the
-       top's mean (up to 23.1 ps) miss the clock targets, and the slice
-       branches are not yet balanced on extracted parasitics.
+   * - clock targets
+     - In flat timing the frozen slices' skew (56.5 ps) and the changed
+       slices' (179.3 ps, five new registers on leaves of clock gates)
+       miss 55.5 ps, and the slices' offset from the top's mean (up to
+       31.8 ps) misses 15 ps. The slice branches are not yet balanced on
+       extracted parasitics.
      - 6.1

@@ -708,6 +708,21 @@ build/signoff_release/LEVEL``). Both passed with the record compared:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS vf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The changed levels of build D (``runs/vf_slice_eco.rst``, section 19) were
+run with the release bars from a checkout of commit 9f4fb0a with their
+record rows. Both compare equal with the record and fail on what is open,
+the goal of nets rerouted and, at the top, the slice's verdict:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL vf_slice_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL vf_top_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
 8 Not checked
 =============
 

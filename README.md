@@ -11,79 +11,61 @@ stations, two decision channels and the register ring. The design is built
 on the ASAP7 PDK for 900 MHz, as the hardened slice `vf_slice`, placed four
 times, and the top `vf_top`.
 
-![Routed slice of build A (commit 5fba67f): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_route.png)
+![Routed top, release 1.0 (build D, commit 9f4fb0a): the spine between the four slices, the M9 and M8 mesh above; the late change left the top's layout as signed off](runs/vf_top_route.png)
 
-**Status: the frozen design is signed off at both levels; the late change
-passes every design check at both levels but is not signed off, and release
-1.0 is not made.** In build A, a clean build of commit 5fba67f, the slice
-passed the sign-off command, with the record written and then compared, and
-its top passed after a rebuild from its tree stage with the fix of commit
-e6b4c95. Build B, a second clean clone, repeats build A at every stage of
-both levels except 8 bytes of the slice's global-route database. Build C, a
-clean checkout of commit 5ead6a2 built from an empty folder on a replaced
-machine, repeats build A's route markers and every sign-off figure:
-`SIGNOFF PASS vf_slice` and `SIGNOFF PASS vf_top` with the record compared,
-flat timing of both modes at SS and FF with every pin group within its
-share, and the scan shift and reset simulations passing; its stage digests
-are kept in `runs/build_c.manifest`. The target script misses two clock
-targets on builds A and C (the slices' skew by 1.0 ps and their offset from
-the top by up to 13.9 ps). The late change of specification section 13 is
-specified, reviewed, modelled, and verified in simulation on its patched RTL
-at both levels, and taken as an ECO on build C's routed slice. Its second
-route (every net again, with the frozen clock nets that no new cell touches
-kept; commit f79d9c2) and repair (commit eee03d0, routed with no marker)
-pass every check of the sign-off command but the goals and the record:
-setup +16.0 ps at SS, hold +1.5 ps at FF, clock slew 42.4 ps at TT, no data
-slew over the limit, the frozen ports, pins, outline, placement and clock
-tree kept, equivalence, LVS, DRC, IR drop, bench, mutants and gate-level
-simulation (`runs/vf_slice_eco.rst`, section 18). The goals are missed:
-3,729 cells added against 3,700, and 22,625 nets rerouted against 6,000,
-since the route lays out every net again; routes of the changed nets alone
-were stopped for time (`runs/vf_slice_eco.rst`, section 17). The top timed
-with the changed slice's views passes every check but `levels`, which reads
-the slice's verdict, and the record (setup +29.6 ps, hold +7.5 ps). Flat
-timing of the changed design meets setup (+27.2 ps) and hold (+5.0 ps) in
-both modes at SS and FF, but slice 2's `req_valid` takes 460.3 ps inside the
-slice against its 444 ps share. The scan shift and reset simulations pass
-on the changed netlists. The hand-off views and the release were not run.
-Open items are listed in `signoff/pending`.
+**Release 1.0, not signed off.** The release is build D at commit 9f4fb0a:
+the frozen levels of build C (a clean checkout of commit 5ead6a2, built
+from an empty folder) with the late change of specification section 13
+taken as an ECO on the routed slice. The frozen slice and top pass the
+sign-off command with the release bars (`SIGNOFF PASS`, record compared).
+The changed slice passes every check of the command and its record but
+misses the ECO's goal of nets rerouted (22,546 against 6,000), so it is
+`SIGNOFF OPEN`, and the top with it is `SIGNOFF OPEN` on its `levels` check;
+with `--release` both fail. Flat timing of the changed design meets every
+path in both modes at SS and FF with every pin group within its share, and
+the scan shift and reset simulations pass. The target script misses the
+slices' `clk` skew (179.3 ps, from five new registers hung on leaves of
+clock gates) and their offset from the top (31.8 ps). The hand-off views
+build with `make views`. A `make signoff` from a clean clone of the release
+commit was not run: build D's ECO stages ran from the placement on, with
+build C's synthesis, patch and frozen levels. Open items are listed in
+`signoff/pending`.
 
-![Routed top of build A, rebuilt from its tree stage (commit e6b4c95): the spine between the four slices, the M9 and M8 mesh above](runs/vf_top_route.png)
+![Changed slice of build D after its repair stage (commit 9f4fb0a): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_eco_route.png)
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran at. The run
-table is `runs/index.rst`, and the sign-off runs are recorded in
-`runs/signoff.rst`. Figures of the sign-off command come from extracted
-parasitics; the SRAM macro has a typical timing view only, so paths through
-it are estimates at the slow and fast corners. Build A is the clean build of
-commit 5fba67f.
+Each figure is of the changed design of build D (commit 9f4fb0a) unless
+the row names the frozen design, and names the run that made it. The run
+table is `runs/index.rst`, the ECO's record `runs/vf_slice_eco.rst`
+(section 19) and the sign-off runs `runs/signoff.rst`. Figures of the
+sign-off command come from extracted parasitics; the SRAM macro has a
+typical timing view only, so paths through it, power and IR drop are
+estimates.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +62.3 ps; top +29.6 ps | sign-off, build A (top rebuilt) | 5fba67f; e6b4c95 |
-| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +9.0 ps; top +7.5 ps | sign-off, build A (top rebuilt) | 5fba67f; e6b4c95 |
-| Flat timing, both levels | no negative slack | func SS +33.1 ps setup, +18.1 ps hold; FF hold +7.5 ps in both modes | `make flat-timing`, build A (top rebuilt) | e6b4c95 |
-| Port budgets, each side of every slice pin group | within its share | all 45 rows within their share (`doc/integration_budgets.inc`) | `make flat-timing`, build A (top rebuilt) | e6b4c95 |
-| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 37.1 ps, slices 56.5 ps (fails); slice 2 -28.9 ps from the top (fails); top insertion 467.0 ps | `make check-targets`, build A (top rebuilt) | e6b4c95 |
-| Throughput, even mix | at least 2.6 op/cycle | 2.6401 at the bench's seed; 2.6151 to 2.6281 over ten seeds at ten times the window | sign-off bench `+test=workload`, build A; `runs/workload_seeds.rst` | 5fba67f; 8e053f3 |
-| Uncontended latency | at most 11 cycles | 9 | sign-off bench `+test=latency`, build A | 5fba67f |
-| Slice utilization | 54% at start | 53.996% (69.012 x 176.04 um) | `scripts/check_targets.py` on the slice floorplan | e16f93f |
-| Die area goal | slice 12,150 um2, top 60,450 um2 | slice 12,149 um2; top 60,444 um2 | sign-off `goals` | 5fba67f; 084157c |
-| Plain channel between slices | at most 12 um | 11.928 um | `make check-targets`, build A | 5fba67f |
-| SLVT share per level | at most 25% | slice 3.8%, top 4.0% in the final netlists | `make check-targets`, build A | 5fba67f |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +34.7 ps; top +29.6 ps | sign-off of `vf_slice_eco`, `vf_top_eco`, build D | 9f4fb0a |
+| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +0.0 ps (one scan path, no margin); top +7.5 ps | sign-off, build D | 9f4fb0a |
+| Flat timing, both levels | no negative slack | func SS +27.3 ps setup, +18.1 ps hold; FF hold +3.5 ps in both modes | `make flat-timing-eco`, build D | 9f4fb0a |
+| Port budgets, each side of every slice pin group | within its share | all 45 rows within their share (`doc/integration_budgets.inc`) | `make flat-timing-eco`, build D | 9f4fb0a |
+| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 37.1 ps; slices 179.3 ps (fails; frozen 56.5 ps, fails); slice 1 +31.8 ps from the top (fails); top insertion 467.0 ps | `make check-targets-eco`, build D | 9f4fb0a |
+| Throughput, even mix | at least 2.6 op/cycle | 2.6228; 2.6212 with pending entries at the cap | sign-off bench, `vf_slice_eco`, build D | 9f4fb0a |
+| Uncontended latency | at most 11 cycles | 9 | sign-off bench, build D | 9f4fb0a |
+| Slice utilization | 54% at start | 53.996% (69.012 x 176.04 um), kept by the ECO | `make check-targets-eco` | 9f4fb0a |
+| Die area goal | slice 12,150 um2, top 60,450 um2 | slice 12,149 um2; top 60,444 um2 | sign-off `goals`, build D | 9f4fb0a |
+| Plain channel between slices | at most 12 um | 11.928 um | `make check-targets-eco`, build D | 9f4fb0a |
+| SLVT share per level | at most 25% | slice 4.5%, top 4.0% | `make check-targets-eco`, build D | 9f4fb0a |
 | M6 tracks left to the top | one third | 34.4% (15 bands) | `scripts/check_floorplan.py` | 62da7b6 |
-| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.270% VDD, 0.298% VSS; top 1.77% VDD, 1.98% VSS at the assumed bumps; 2.27% summed | sign-off `ir` and `make check-targets`, build A (top rebuilt) | 5fba67f; e6b4c95 |
-| Cells | slice 44,000, top 28,000 (limits) | slice 20,748, top 15,382 (synthesis) | sign-off `size`, build A | 5fba67f |
-| Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` | 5fba67f |
-| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 91); top 30 of 30 and 18 of 20 (survivors 96, 101) | sign-off `mutants`, build A | 5fba67f |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | build A: slice PASS (record compared), top PASS after the rebuild from its tree stage (record written; the first top failed one clock pin's slew); builds B and C: both levels PASS with the record compared | `runs/signoff.rst` | 5fba67f; e6b4c95; f24e907; 5ead6a2 |
-| Repeatability, clean builds at eight threads | the same outputs | builds A and B: every stage of both levels the same, but 8 bytes of the slice's global-route database; build C on a new machine: the same route markers and sign-off figures, record compared (its digests in `runs/build_c.manifest`) | `scripts/compare_builds.py`, builds A, B and C; `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2 |
-| Late change on the routed slice | SIGNOFF PASS, cells added at most 3,700, nets rerouted at most 6,000, no frozen cell moved | every design check passes: setup +16.0 ps, hold +1.5 ps, clock slew 42.4 ps at TT, frozen checks, DRC, LVS, IR, equivalence, routed with 0 markers; goals missed: 3,729 cells added, 22,625 nets rerouted, 0 moved; not signed off (goals open, no record row) | sign-off of `vf_slice_eco`, build C, second route; `runs/vf_slice_eco.rst`, section 18 | eee03d0 |
-| Top with the changed slice | SIGNOFF PASS | every check passes but `levels` (the slice's verdict) and the record: setup +29.6 ps, hold +7.5 ps | sign-off of `vf_top_eco` on the views of that slice, build C | 64c7de7 |
-| Flat timing and budgets, changed design | no negative slack, every pin group within its share | setup +27.2 ps at SS, hold +5.0 ps at FF in both modes; 44 of 45 groups within their share, slice 2 `req_valid` 460.3 ps against 444 ps on the slice's side (fails) | `make flat-timing-eco`, build C, second route | 64c7de7 |
-| Scan shift and reset, changed netlists | pass | SCAN PASS and RESET PASS at both levels | `make dft DFT_STAGE=6_final.v` on `vf_slice_eco` and `vf_top_eco` | 64c7de7 |
-| Late change, throughput at the cap | at least 2.6 op/cycle | 2.6212 (patched RTL, simulation); ECO bench mutants slice 30/30 19/20, top 30/30 17/20 | ECO bench `+test=workload_at_cap`, `make check` | 431e882 |
+| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.27% VDD, 0.34% VSS; top 1.80% VDD, 2.01% VSS at the assumed bumps; 2.08% and 2.35% summed | sign-off `ir`, `make check-targets-eco`, build D | 9f4fb0a |
+| Cells | slice 44,000, top 28,000 (limits) | slice 23,440, top 15,382 (synthesis); 100,176 at both levels (sign-off's count) | sign-off `size`, build D | 9f4fb0a |
+| Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage`, build D | 9f4fb0a |
+| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20; top 30 of 30 and 18 of 20 (survivors 92, 96, 101) | sign-off `mutants`, build D | 9f4fb0a |
+| ECO goals | cells added 3,700, nets rerouted 6,000, cells moved 0 | 3,666 added; 22,546 rerouted (fails); 0 moved | sign-off `goals` and `frozen`, build D | 9f4fb0a |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS | changed slice `SIGNOFF OPEN` (goals), top with it `SIGNOFF OPEN` (levels), record compared, 0 router markers, DRC and LVS pass; frozen slice and top `SIGNOFF PASS` with `--release` | `runs/vf_slice_eco.rst` section 19, `runs/signoff.rst` section 7 | 9f4fb0a |
+| Scan shift and reset | pass | SCAN PASS and RESET PASS at both levels on the changed netlists | `make dft DFT_STAGE=6_final.v` on build D | 9f4fb0a |
+| Repeatability, clean builds at eight threads | the same outputs | builds A and B the same at every stage but 8 bytes of the slice's global-route database; build C repeats build A's sign-off figures; build D's ECO placement is build C's database exactly | `scripts/compare_builds.py`, `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2; 9f4fb0a |
+| CI | about 20 minutes | 19 min 45 s on a clean clone at three threads a group, beside a route | `.ci/run` | 88228ba |
 
 ## Tools
 
@@ -102,7 +84,8 @@ model's tests, the testbench, mutants and coverage of both levels through
 through the reference model, the proof of the reset bypass in test mode, the
 slice flow through global placement with the floorplan check, the SLVT share,
 early sign-off of both levels, and the late change's synthesis, patch and
-placement on the slice's clock tree stage (`make ci-eco`). CI runs it through
+placement on the slice's clock tree stage (`make ci-eco`). The benches and
+mutants run beside the flow, each group in order. CI runs it through
 `.ci/run`.
 
 | Command | Result |
