@@ -65,7 +65,7 @@ estimates.
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | changed slice `SIGNOFF OPEN` (goals), top with it `SIGNOFF OPEN` (levels), record compared, 0 router markers, DRC and LVS pass; frozen slice and top `SIGNOFF PASS` with `--release` | `runs/vf_slice_eco.rst` section 19, `runs/signoff.rst` section 7 | 9f4fb0a |
 | Scan shift and reset | pass | SCAN PASS and RESET PASS at both levels on the changed netlists | `make dft DFT_STAGE=6_final.v` on build D | 9f4fb0a |
 | Repeatability, clean builds at eight threads | the same outputs | builds A and B the same at every stage but 8 bytes of the slice's global-route database; build C repeats build A's sign-off figures; build D's ECO placement is build C's database exactly | `scripts/compare_builds.py`, `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2; 9f4fb0a |
-| CI | about 20 minutes | 19 min 45 s on a clean clone at three threads a group, beside a route | `.ci/run` | 88228ba |
+| CI | about 20 minutes | 12 min 40 s on a clean clone at eight threads a group, the machine otherwise idle | `.ci/run` | 148c8e7 |
 
 ## Tools
 
