@@ -79,7 +79,19 @@ proc eco_median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# Leaves: clock nets driven by a buffer that reach clock pins only
+# A register's clock pin: a pin named CLK of a cell that is neither a block
+# nor a clock gate. The clock gate's (ICG) clock pin is also named CLK, and
+# on build D (9f4fb0a), with the gates counted as registers, the nets that
+# feed gates passed for leaves: five new registers hung on them arrived 146
+# to 180 ps at SS against 251 ps and later for the registers beside them,
+# and the changed slices' clk skew was 179.3 ps in flat timing.
+proc eco_register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
+                [$master findMTerm GCLK] eq "NULL"}]
+}
+
+# Leaves: clock nets driven by a buffer that reach registers' clock pins only
 proc eco_clock_leaves {} {
   set leaves [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -96,7 +108,7 @@ proc eco_clock_leaves {} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+      if {![eco_register_clock_pin $iterm]} {
         set leaf 0
       } elseif {![eco_added [$iterm getInst]]} {
         incr frozen
