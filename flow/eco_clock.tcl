@@ -122,6 +122,19 @@ proc eco_clock_leaves {} {
   return $leaves
 }
 
+# A clock net of the tree: driven by a buffer
+proc eco_tree_net {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
 # Late rising arrival at a buffer's output, in ps
 proc eco_arrival {inst} {
   set name [$inst getName]
@@ -189,14 +202,18 @@ proc rehang_new_registers {report reach fanout skew {keep ""}} {
     }
   }
 
-  # New registers on a leaf, in the order of their names
+  # New registers on a net of the buffered tree, leaf or not, in the order
+  # of their names. The patch hangs them on the nets near the place that it
+  # gave them, and on build E (first run) 59 of them sat on nets that feed
+  # clock gates, which are no leaves and would otherwise be kept there.
   set registers {}
   foreach inst [$block getInsts] {
-    if {![eco_added $inst] || [$inst findITerm CLK] eq "NULL"} {
+    set clock_pin [$inst findITerm CLK]
+    if {![eco_added $inst] || $clock_pin eq "NULL" || ![eco_register_clock_pin $clock_pin]} {
       continue
     }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [dict exists $leaf_nets [$net getName]]} {
+    set net [$clock_pin getNet]
+    if {$net ne "NULL" && ([dict exists $leaf_nets [$net getName]] || [eco_tree_net $net])} {
       lappend registers [list [$inst getName] $inst $net]
     }
   }
@@ -211,12 +228,15 @@ proc rehang_new_registers {report reach fanout skew {keep ""}} {
     lassign $entry name inst old
     lassign [eco_center $inst] x y
     set source [eco_clock_source $old]
+    if {![dict exists $all_leaves $source]} {
+      error "eco_clock: $name is clocked from $source, which has no leaf"
+    }
     set best ""
     set best_distance 0
-    foreach leaf [dict get $all_leaves $source] {
-      lassign $leaf net driver lx ly
-      if {[$net getName] eq [$old getName]} {
-        lappend before [expr {double(abs($lx - $x) + abs($ly - $y)) / $dbu}]
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [eco_center [$iterm getInst]] dx dy
+        lappend before [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
       }
     }
     # A register whose own leaf is within KEEP um and not full stays on it:
