@@ -128,7 +128,7 @@ $(BUILD_ROOT)/vf_top_eco/vf_slice:
 
 $(TOP_ECO_BUILD)/hash/retime: | $(BUILD_ROOT)/vf_top_eco/vf_slice
 
-$(eval $(call backend_stage,$(TOP_ECO_LEVEL),retime,6_final.odb,$(ECO_VIEWS) $(FROZEN)/vf_slice.lef $(FROZEN_TOP)/6_final.def $(FROZEN_TOP)/6_final.slow.spef $(FROZEN_TOP)/6_final.fast.spef $(FROZEN_TOP)/6_final.v constraints/vf_top.func.sdc flow/load.tcl flow/eco_top.tcl flow/stage_report.tcl,LEVEL=vf_top FROZEN=$(FROZEN_TOP) $(OPENROAD) flow/eco_top.tcl,$(BACKEND_SETTINGS) $(vf_top_SETTINGS)))
+$(eval $(call backend_stage,$(TOP_ECO_LEVEL),retime,6_final.odb,$(ECO_VIEWS) $(FROZEN)/vf_slice.lef $(FROZEN_TOP)/6_final.def $(FROZEN_TOP)/6_final.slow.spef $(FROZEN_TOP)/6_final.fast.spef $(FROZEN_TOP)/6_final.v constraints/vf_top.func.sdc flow/load.tcl flow/eco_top.tcl flow/eco_top_clock.tcl flow/stage_report.tcl,LEVEL=vf_top FROZEN=$(FROZEN_TOP) $(OPENROAD) flow/eco_top.tcl,$(BACKEND_SETTINGS) $(vf_top_SETTINGS)))
 $(eval $(call backend_stage,$(TOP_ECO_LEVEL),final,6_final.v,$(TOP_ECO_BUILD)/6_final.odb constraints/vf_top.func.sdc $(FINAL_TCL),LEVEL=vf_top $(OPENROAD) flow/final.tcl,$(BACKEND_SETTINGS) $(vf_top_SETTINGS)))
 $(eval $(call backend_stage,$(TOP_ECO_LEVEL),gds,6_final.gds,$(TOP_ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds flow/gds.py,LEVEL=vf_top $$$$PYTHON_EXE flow/gds.py vf_top,VT_FLAVORS MACRO_CELL))
 

@@ -31,6 +31,193 @@ set places_before [placement_of]
 # file (flow/spef_merge.py)
 set rehung [rehang_new_registers $reports/eco_clock.rpt $::env(ECO_LEAF_REACH) \
   $::env(ECO_LEAF_FANOUT) $::env(ECO_LEAF_SKEW) [expr {2 * $::env(ECO_LEAF_REACH)}]]
+
+# ----------------------------------------------------------------------------
+# Arrival of the new leaves
+# ----------------------------------------------------------------------------
+
+# The placement stage gives the new registers that no frozen leaf can take
+# new leaf buffers, fed from the net that feeds their nearest leaf, or from
+# a branch buffer on that net's driver's input where three new leaves or
+# more would hang on it (flow/eco_clock.tcl). The depth then matches the
+# frozen tree, but not the arrival: on build D (9f4fb0a) the branch buffers
+# drove 8 and 9 leaves over long wires where the frozen tree's drive two or
+# three, and the new leaves drove up to 24 registers where the frozen
+# leaves drive fewer, so that the registers behind them arrived at up to
+# 323.9 ps at SS inside the slice against 271 ps at most for the frozen
+# registers, and the changed slices' clk skew read 81 ps before the leaf
+# fault of the clock gates was even counted. Here, on the extracted wires,
+# each new buffer that a frozen net feeds (a root of new leaves) is fed
+# instead from the frozen net of the same clock source, with its driver
+# within ROOT_REACH um, whose arrival brings the mean arrival of the root's
+# registers nearest the median of the frozen registers of that source,
+# where those registers reach outside the frozen registers' span. The move
+# is taken only where it gains ROOT_GAIN ps or more. The reach is the
+# frozen tree's longest leaf-level span beside the new leaves (about 50 um
+# from a third-level buffer to its leaves on build D).
+set root_reach [expr {round(50 * [$block getDbUnitsPerMicron])}]
+set root_gain  5.0
+
+# The timing pin of an instance's pin
+proc eco_timing_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set pins [get_pins -quiet $candidate]
+    if {[llength $pins] == 1} {
+      return $pins
+    }
+  }
+  error "eco_repair: no single timing pin for $name"
+}
+
+proc eco_pin_arrival {iterm} {
+  return [get_property [eco_timing_pin $iterm] arrival_max_rise]
+}
+
+# The count, mean, earliest and latest arrival of the register clock pins
+# below NET, through buffers
+proc eco_sink_arrivals {net} {
+  set sum 0.0
+  set count 0
+  set low ""
+  set high ""
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[eco_register_clock_pin $iterm]} {
+        set arrival [eco_pin_arrival $iterm]
+        set sum [expr {$sum + $arrival}]
+        incr count
+        if {$low eq "" || $arrival < $low} {
+          set low $arrival
+        }
+        if {$high eq "" || $arrival > $high} {
+          set high $arrival
+        }
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $count [expr {$count ? $sum / $count : 0.0}] $low $high]
+}
+
+proc balance_new_roots {report reach gain} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  # The wire from the new feed's driver to the root, in ps a um, from the
+  # frozen tree's leaf-level nets on build D
+  set wire_delay 0.1
+  set guard 5.0
+
+  # Frozen registers' arrivals, and the frozen tree's nets, by clock source
+  set frozen_arrivals [dict create]
+  set tree_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[eco_added $inst] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set source [eco_clock_source $net]
+    lassign [eco_center $inst] x y
+    dict lappend tree_nets $source [list $net $x $y [eco_pin_arrival [$inst findITerm Y]]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [eco_register_clock_pin $iterm] &&
+          ![eco_added [$iterm getInst]]} {
+        dict lappend frozen_arrivals $source [eco_pin_arrival $iterm]
+      }
+    }
+  }
+
+  # Roots: new buffers on a frozen net
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {![eco_added $inst] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    set in [[$inst findITerm A] getNet]
+    if {$out eq "NULL" || $in eq "NULL" || [$out getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$in getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && ![eco_added $driver]} {
+      lappend roots $inst
+    }
+  }
+  set roots [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots]
+
+  set changed {}
+  set stream [open $report w]
+  puts $stream [format "%-20s %5s %9s %9s %9s %9s  %s" root regs target before expected moved "feed"]
+  foreach root $roots {
+    set in_term [$root findITerm A]
+    set in [$in_term getNet]
+    set source [eco_clock_source $in]
+    if {![dict exists $frozen_arrivals $source]} {
+      error "eco_repair: no frozen register of $source for [$root getName]"
+    }
+    set frozen [lsort -real [dict get $frozen_arrivals $source]]
+    set target [eco_median $frozen]
+    lassign [eco_sink_arrivals [[$root findITerm Y] getNet]] count mean low high
+    if {!$count} {
+      continue
+    }
+    # A root whose registers lie inside the frozen registers' span, GUARD ps
+    # from either end, adds no skew and stays: on build D, small roots moved
+    # from inside the span towards the median arrived 3 to 14 ps later than
+    # foreseen, since their new wires were longer
+    if {$low >= [lindex $frozen 0] + $guard && $high <= [lindex $frozen end] - $guard} {
+      puts $stream [format "%-20s %5d %9.1f %9.1f %9s %9s  %s (%.1f to %.1f ps, inside %.1f to %.1f ps)" \
+        [$root getName] $count $target $mean - no [$in getName] $low $high \
+        [lindex $frozen 0] [lindex $frozen end]]
+      continue
+    }
+    set feed_arrival [eco_pin_arrival $in_term]
+    lassign [eco_center $root] rx ry
+    set best ""
+    set best_error [expr {abs($mean - $target)}]
+    foreach entry [dict get $tree_nets $source] {
+      lassign $entry net x y arrival
+      if {$net eq $in || abs($x - $rx) + abs($y - $ry) > $reach} {
+        continue
+      }
+      set expected [expr {$mean - $feed_arrival + $arrival +
+                          $wire_delay * (abs($x - $rx) + abs($y - $ry)) / $dbu}]
+      if {abs($expected - $target) < $best_error} {
+        set best $net
+        set best_error [expr {abs($expected - $target)}]
+        set best_expected $expected
+      }
+    }
+    if {$best ne "" && abs($mean - $target) - $best_error >= $gain} {
+      $in_term disconnect
+      $in_term connect $best
+      lappend changed [$in getName] [$best getName]
+      puts $stream [format "%-20s %5d %9.1f %9.1f %9.1f %9s  %s -> %s" [$root getName] $count $target         $mean $best_expected yes [$in getName] [$best getName]]
+    } else {
+      puts $stream [format "%-20s %5d %9.1f %9.1f %9s %9s  %s" [$root getName] $count $target         $mean - no [$in getName]]
+    }
+  }
+  close $stream
+  puts "eco_repair: [expr {[llength $changed] / 2}] of [llength $roots] roots of new leaves fed from another net"
+  return [lsort -unique $changed]
+}
+
+set rehung [lsort -unique [concat $rehung \
+  [balance_new_roots $reports/eco_roots.rpt $root_reach $root_gain]]]
 if {[llength $rehung]} {
   set stream [open $build/eco_4_rehung.txt w]
   puts $stream [join $rehung \n]

@@ -47,6 +47,20 @@ read_sdc constraints/$level.func.sdc
 read_spef -corner slow $frozen/6_final.slow.spef
 read_spef -corner fast $frozen/6_final.fast.spef
 
+# ----------------------------------------------------------------------------
+# Slice clock branches
+# ----------------------------------------------------------------------------
+
+# The four branches from the clk port to the slices are balanced by the
+# threshold flavor of their buffers, with placement and wires kept
+# (flow/eco_top_clock.tcl). The swapped cells are the only cells of the top
+# that differ from the signed-off top, and signoff/vf_top_eco.toml lists them.
+source flow/eco_top_clock.tcl
+set swapped [balance_slice_branches $reports/eco_top_clock.rpt]
+set stream [open $build/eco_top_swapped.txt w]
+puts $stream [join [lsort $swapped] \n]
+close $stream
+
 set stage eco_1_retime
 source flow/stage_report.tcl
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 1 > $reports/eco_1_retime.setup.txt
@@ -56,8 +70,8 @@ report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 > $repo
 # Verdict
 # ----------------------------------------------------------------------------
 
-# A miss would need a repair of the top, which is a change of its own with
-# its reason, so the stage stops instead of editing the layout
+# A miss would need a repair of the top's layout, which is a change of its
+# own with its reason, so the stage stops instead of editing the layout
 set misses {}
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
@@ -77,4 +91,5 @@ if {[llength $misses]} {
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-puts "eco_top: the signed-off top meets timing with the changed slice and is kept as it is"
+puts "eco_top: the signed-off top meets timing with the changed slice, with [llength $swapped]\
+  branch buffers of another flavor and its layout kept"
