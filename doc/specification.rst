@@ -406,6 +406,16 @@ clock buffer ahead of its registers. Buffers can only delay, so the target
 is 15 ps under the mean arrival of the leaf that 95% of the registers
 reach, or the mean of all where that is later.
 
+That balance of the slice branches is made on global-route estimates, and
+on extracted parasitics the signed-off top reaches its four slices' ``clk``
+pins over a span of 52 ps at SS, which puts a slice's registers up to
+31.8 ps from the top's mean. With the late change (section 13) the top is
+kept as signed off but for its slice branches: each branch buffer may take
+the same cell in another threshold flavor (R, L or SL), which has the same
+footprint and pins, so that placement and wires stay as they are, and the
+flavors are chosen on extracted parasitics to bring the four pin arrivals
+together at SS.
+
 The following table gives the clock targets of ``clk`` at the SS corner with
 extracted parasitics, counted at the flip-flops of each level as flat timing
 of both levels sees them. Clock gates and macros are left out.
@@ -1301,6 +1311,20 @@ to make room, for which 40% more is allowed. No frozen cell moves.
    nets rerouted     6,000       nets of the change and 40% for neighbours
    cells moved       0           frozen placement
    ================  ==========  ==========================================
+
+The new flip-flops join the frozen ``clk`` and ``ring_clk`` trees without
+moving the frozen registers' clock arrivals, and the changed slice is held
+to the clock targets of section 6.1 like the frozen one. Each new flip-flop
+takes the nearest leaf of its clock source that drives flip-flops only, is
+within 15 um and has fewer than 24 of them, and whose arrival lies within
+30 ps of the median of that source's frozen registers; where no such leaf
+is free, new leaf buffers of the leaves' own master take groups of up to 24
+beside them. A leaf that feeds clock gates is no register leaf, since the
+gated trees below it make it early by their depth. On the routed change,
+each new buffer that a frozen net feeds, and whose flip-flops then reach
+outside the span of the frozen registers' arrivals, is fed instead from the
+frozen net of the same tree that brings their mean nearest the frozen
+median. The frozen trees' cells, places and sinks are otherwise kept.
 
 The line order and slice pipeline models are left as they are. A third
 Murphi model, ``formal/late_change.m``, runs one slice cycle by cycle with

@@ -167,7 +167,9 @@ proc balance_new_roots {report reach gain} {
     set in [$in_term getNet]
     set source [eco_clock_source $in]
     if {![dict exists $frozen_arrivals $source]} {
-      error "eco_repair: no frozen register of $source for [$root getName]"
+      puts $stream [format "%-20s %5s %9s %9s %9s %9s  %s (no frozen register of %s)" \
+        [$root getName] - - - - no [$in getName] $source]
+      continue
     }
     set frozen [lsort -real [dict get $frozen_arrivals $source]]
     set target [eco_median $frozen]

@@ -35,11 +35,31 @@ gds   = "build/vf_top_eco/vf_top/6_final.gds"
 # and abstract, so nothing of the top's own layout may differ. The start is
 # the signed-off top's DEF: its database as written is the same file, which
 # the command refuses as its own start, and a database read from a DEF takes
-# the rows' box as its core.
+# the rows' box as its core. The cells under except are buffers of the four
+# slice clk branches that take another threshold flavor of the same
+# footprint (flow/eco_top_clock.tcl, list in
+# build/vf_top_eco/vf_top/eco_top_swapped.txt), in place and with their
+# wires, so that the slices' registers sit within the specification's 15 ps
+# of the top's mean clk arrival.
 [frozen]
 start  = "build/vf_top/6_final.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the late change is inside the slices, and the top meets timing with their new views as it stands"
+reason = "the late change is inside the slices; the top meets timing with their new views, and only the slice clk branch buffers listed under except take another threshold flavor, in place, to balance the slices' clock arrival"
+except = [
+  "clkbuf_slice_u_slice1_clk",
+  "clkbuf_slice_u_slice2_clk",
+  "clkdrv_slice_u_slice1_clk",
+  "clkdrv_slice_u_slice2_clk",
+  "clkdrv_slice_u_slice3_clk",
+  "delaybuf_slice_u_slice0_clk_1",
+  "delaybuf_slice_u_slice0_clk_2",
+  "delaybuf_slice_u_slice1_clk_1",
+  "delaybuf_slice_u_slice1_clk_2",
+  "delaybuf_slice_u_slice1_clk_3",
+  "delaybuf_slice_u_slice1_clk_4",
+  "wire3376",
+  "wire3377",
+]
 
 # ----------------------------------------------------------------------------
 # Modes
