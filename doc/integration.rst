@@ -74,22 +74,20 @@ are given in the Tacora-VF specification, section 6.1, and the figures of
 the current build in section 8 below.
 
 The following table gives the ``clk`` latency of the timing views of build
-D (commit 9f4fb0a), the changed slice's abstract and the top's, from the
-clock pin to the earliest and the latest register, rising edge.
+E (commit a50b832), the changed slice's abstract and the top's, from the
+clock pin to the earliest and the latest clock sink, rising edge, as the
+views' clock tree path arcs give it.
 
 .. table:: Clock latency of the delivered views
 
    =========  ==========  ==========  ==========
    View       SS          TT          FF
    =========  ==========  ==========  ==========
-   vf_slice   105.9 to    81.3 to     66.7 to
-              281.0 ps    214.6 ps    177.0 ps
-   vf_top     186.7 to    142.2 to    113.1 to
-              242.0 ps    184.6 ps    156.9 ps
+   vf_slice   139.4 to    107.7 to    89.8 to
+              268.4 ps    210.0 ps    177.1 ps
+   vf_top     208.1 to    150.2 to    116.8 to
+              216.4 ps    173.1 ps    150.6 ps
    =========  ==========  ==========  ==========
-
-The slice's earliest latency is that of five new registers of the late
-change on early leaves (section 8).
 
 The SoC provides two active-low resets, ``rst_n`` for the ``clk`` domain and
 ``ring_rst_n`` for the ring. Each may be asserted at any time, asynchronously,
@@ -253,61 +251,61 @@ maximum delay bounds in ``func``, so they have a row of their own.
 
 .. include:: integration_budgets.inc
 
-The following table gives flat timing of build D: the top as signed off,
-with the changed slice of commit 9f4fb0a in every instance
-(``make flat-timing-eco``).
+The following table gives flat timing of build E: the top as signed off
+but for its slice clock branches, with the changed slice of commit a50b832
+in every instance (``make flat-timing-eco``).
 
-.. table:: Flat timing of build D
+.. table:: Flat timing of build E
 
    ======  ======  ==========  =========
    Mode    Corner  Setup WNS   Hold WNS
    ======  ======  ==========  =========
-   func    SS      +27.3 ps    +18.1 ps
-   func    FF      +286.4 ps   +3.5 ps
-   shift   SS      +700.0 ps   +18.1 ps
-   shift   FF      +855.1 ps   +3.5 ps
+   func    SS      +32.1 ps    +18.1 ps
+   func    FF      +285.7 ps   +7.5 ps
+   shift   SS      +662.7 ps   +18.1 ps
+   shift   FF      +840.9 ps   +7.5 ps
    ======  ======  ==========  =========
 
-The worst setup path runs from the port ``req2_valid`` to
-``u_ingress2.ready``, and the worst hold path at FF is a scan path inside
-each slice, from ``u_issue.pending[14]`` into a scan input. The ``clk``
-arrival at the flip-flops of each level in ``func`` at SS, as flat timing
-counts it, is given in the following table.
+The ``clk`` arrival at the flip-flops of each level in ``func`` at SS, as
+flat timing counts it, is given in the following table.
 
-.. table:: Clock arrival at the flip-flops of build D, SS
+.. table:: Clock arrival at the flip-flops of build E, SS
 
    ============  =========  =========  ==========
    Level         Mean       Skew       Clock pin
    ============  =========  =========  ==========
-   top           467.0 ps   37.1 ps
-   slice 0       458.1 ps   179.3 ps   208.8 ps
-   slice 1       498.8 ps   179.3 ps   249.5 ps
-   slice 2       447.7 ps   179.3 ps   197.4 ps
-   slice 3       491.3 ps   179.3 ps   240.5 ps
+   top           467.1 ps   37.1 ps
+   slice 0       469.7 ps   59.2 ps    222.5 ps
+   slice 1       469.0 ps   59.2 ps    221.8 ps
+   slice 2       467.9 ps   59.2 ps    219.4 ps
+   slice 3       468.8 ps   59.2 ps    220.2 ps
    ============  =========  =========  ==========
 
-Both clock targets of the Tacora-VF specification, section 6.1, are
-missed. Five new registers of the late change hang on leaves of the free
-tree that otherwise feed clock gates and see ``clk`` about 100 ps before
-the slice's other registers, which gives the slices' skew of 179.3 ps
-against 55.5 ps (the frozen slice had 56.5 ps). Slice 1 is 31.8 ps from the
-top's mean against 15 ps, because the top balances the slice branches on
-its global routes, and the extracted branches came out 3 to 37 ps faster
-than estimated there. Every path meets setup and hold with these arrivals.
-The SoC's clock tree needs only the latency of the Liberty model at the
+The top reaches its four slices' ``clk`` pins within 3.1 ps of each other,
+since the late change gave 13 buffers of the slice branches another
+threshold flavor of the same footprint, in place (Tacora-VF specification,
+section 6.1), and each slice's registers lie within 2.6 ps of the top's
+mean against the 15 ps allowed. At FF the branches stay 32.5 ps apart,
+since their wires do not scale with the corner; hold is met there with
++7.5 ps. The slices' skew of 59.2 ps misses the specification's 55.5 ps:
+the late change's new registers lie inside the span of the frozen ones,
+but the frozen gated registers of the request ingress arrive later and
+more unevenly in the changed slice than in the frozen one (56.5 ps, which
+misses too). Every path meets setup and hold with these arrivals. The
+SoC's clock tree needs only the latency of the Liberty model at the
 ``clk`` pin.
 
 9 Status
 ========
 
 The frozen levels of build C pass the sign-off command with the release
-bars. The delivered design is build D, the late change (specification,
-section 13) taken as an ECO on build C's routed slice at commit 9f4fb0a. It
-passes every design check of the sign-off command at both levels, flat
-timing in both modes at SS and FF with every pin group within its share,
-and the scan shift and reset simulations, but it is not signed off: the
-ECO's own goal of nets rerouted is missed, and the slices' clock skew and
-offset miss their targets (section 8). The software rule of section 4 for
-the release of the hold applies to the changed design only. The power and
-IR-drop figures in these notes rest on the typical-only SRAM model and are
-estimates.
+bars. The delivered design is build E, the late change (specification,
+section 13) taken as an ECO on build C's routed slice at commit a50b832,
+with the top's slice clock branches balanced by cell flavor. It passes
+every design check of the sign-off command at both levels, flat timing in
+both modes at SS and FF with every pin group within its share, and the
+scan shift and reset simulations, but it is not signed off: the ECO's own
+goal of nets rerouted is missed, and the slices' clock skew misses its
+target (section 8). The software rule of section 4 for the release of the
+hold applies to the changed design only. The power and IR-drop figures in
+these notes rest on the typical-only SRAM model and are estimates.

@@ -343,6 +343,14 @@ it. The following table gives every run so far and names its record.
      - global route: hold left to the repair (-12.8 ps estimated)
      - 0 after pass 9 of the route; 0 after pass 5 of the repair's route
      - 3,666 cells added, 0 moved, 22,546 nets rerouted; every pin group within its share; changed slices' ``clk`` skew 179.3 ps (fails)
+   * - slice ECO on build E (build C's frozen levels), new registers on flip-flop leaves only and their new leaf roots fed for arrival, commit a50b832; the top with its slice branches balanced by flavor, flat timing, DFT and targets (``runs/vf_slice_eco.rst``, section 20)
+     - placement, route of every net, repair, fill, GDS, views; slice SIGNOFF OPEN (nets rerouted), top SIGNOFF OPEN (levels); flat timing PASS; scan and reset PASS
+     - +4.1 ps slice, sign-off; +32.1 ps flat
+     - 0.0 ps
+     - +4.7 ps slice FF, sign-off; +7.5 ps flat FF
+     - global route: hold left to the repair (-13.0 ps estimated)
+     - 0 after pass 8 of the route; 0 after pass 5 of the repair's route
+     - 3,691 cells added, 0 moved, 22,665 nets rerouted; every pin group within its share; slice offsets +0.8 to +2.6 ps; changed slices' ``clk`` skew 59.2 ps (fails)
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock
@@ -357,8 +365,8 @@ Flat timing of both routed levels is recorded in ``runs/signoff.rst``.
 2 Not yet run
 =============
 
-The late change is not signed off: on build D its slice passes every check
-of the sign-off command and its record, but the goal of nets rerouted is
-missed, and the changed slices' skew misses the clock target in flat timing
-(``runs/vf_slice_eco.rst``, sections 19 and 20). A ``make signoff`` from a
+The late change is not signed off: on build E its slice passes every check
+of the sign-off command, but the goal of nets rerouted is missed, and the
+changed slices' skew misses the clock target in flat timing
+(``runs/vf_slice_eco.rst``, sections 20 and 21). A ``make signoff`` from a
 clean clone of the release commit was not run.

@@ -18,19 +18,19 @@ vf_slice_eco,bench_ops_per_cycle,2.6228
 vf_slice_eco,bench_ops_per_cycle_at_cap,2.6212
 vf_slice_eco,bench_uncontended_latency_at_cap_cycles,9
 vf_slice_eco,bench_uncontended_latency_cycles,9
-vf_slice_eco,cell_area_um2,4870.03
+vf_slice_eco,cell_area_um2,4875.07
 vf_slice_eco,core_area_um2,12111.6
 vf_slice_eco,die_area_um2,12148.9
 vf_slice_eco,excepted_endpoints,360
 vf_slice_eco,exceptions,20
-vf_slice_eco,hold_slack_ns,1e-06
+vf_slice_eco,hold_slack_ns,0.004742
 vf_slice_eco,max_delays_ns,1
 vf_slice_eco,period_ns,1.111
-vf_slice_eco,power_mw,32.0519
-vf_slice_eco,setup_slack_ns,0.034749
+vf_slice_eco,power_mw,32.0517
+vf_slice_eco,setup_slack_ns,0.004087
 vf_slice_eco,synth_cells,23440
 vf_slice_eco,timed_endpoints,27552
-vf_slice_eco,wire_length_um,242306
+vf_slice_eco,wire_length_um,242508
 vf_top,bench_ops_per_cycle,2.6401
 vf_top,bench_uncontended_latency_cycles,9
 vf_top,cell_area_um2,3491.63
@@ -56,8 +56,8 @@ vf_top_eco,exceptions,21
 vf_top_eco,hold_slack_ns,0.007527
 vf_top_eco,max_delays_ns,1
 vf_top_eco,period_ns,1.111
-vf_top_eco,power_mw,136.47
-vf_top_eco,setup_slack_ns,0.029608
+vf_top_eco,power_mw,136.494
+vf_top_eco,setup_slack_ns,0.029621
 vf_top_eco,synth_cells,15382
 vf_top_eco,timed_endpoints,18526
 vf_top_eco,wire_length_um,203264

@@ -11,34 +11,35 @@ stations, two decision channels and the register ring. The design is built
 on the ASAP7 PDK for 900 MHz, as the hardened slice `vf_slice`, placed four
 times, and the top `vf_top`.
 
-![Routed top, release 1.0 (build D, commit 9f4fb0a): the spine between the four slices, the M9 and M8 mesh above; the late change left the top's layout as signed off](runs/vf_top_route.png)
+![Routed top, release 1.0 (build E, commit a50b832): the spine between the four slices, the M9 and M8 mesh above; the late change gave 13 buffers of the slice clock branches another threshold flavor in place, so the layout drawn is that of the signed-off top](runs/vf_top_route.png)
 
-**Release 1.0, not signed off.** The release is build D at commit 9f4fb0a:
+**Release 1.0, not signed off.** The release is build E at commit a50b832:
 the frozen levels of build C (a clean checkout of commit 5ead6a2, built
 from an empty folder) with the late change of specification section 13
-taken as an ECO on the routed slice. The frozen slice and top pass the
-sign-off command with the release bars (`SIGNOFF PASS`, record compared).
-The changed slice passes every check of the command and its record but
-misses the ECO's goal of nets rerouted (22,546 against 6,000), so it is
-`SIGNOFF OPEN`, and the top with it is `SIGNOFF OPEN` on its `levels` check;
-with `--release` both fail. Flat timing of the changed design meets every
-path in both modes at SS and FF with every pin group within its share, and
-the scan shift and reset simulations pass. The target script misses the
-slices' `clk` skew (179.3 ps, from five new registers hung on leaves of
-clock gates) and their offset from the top (31.8 ps). The hand-off views
-build with `make views`. A `make signoff` from a clean clone of the release
-commit was not run: build D's ECO stages ran from the placement on, with
-build C's synthesis, patch and frozen levels. Open items are listed in
-`signoff/pending`.
+taken as an ECO on the routed slice, and the top kept as signed off but
+for the threshold flavor of 13 buffers of its slice clock branches. The
+frozen slice and top pass the sign-off command with the release bars
+(`SIGNOFF PASS`, record compared). The changed slice passes every check of
+the command but misses the ECO's goal of nets rerouted (22,665 against
+6,000), so it is `SIGNOFF OPEN`, and the top with it is `SIGNOFF OPEN` on
+its `levels` check. Flat timing of the changed design meets every path in
+both modes at SS and FF with every pin group within its share, the slices'
+registers lie within 2.6 ps of the top's mean clock arrival, and the scan
+shift and reset simulations pass. The target script misses the slices'
+`clk` skew (59.2 ps against 55.5 ps; the frozen slice's own is 56.5 ps).
+The hand-off views build with `make views`. A `make signoff` from a clean
+clone of the release commit was not run: build E's ECO stages ran from the
+placement on, with build C's synthesis, patch and frozen levels. Open items
+are listed in `signoff/pending`.
 
-![Changed slice of build D after its repair stage (commit 9f4fb0a): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_eco_route.png)
+![Changed slice of build E, final (commit a50b832): logic to the west, the SRAM column to the east, the M6 bands across](runs/vf_slice_eco_route.png)
 
 ## Targets and results
 
-Each figure is of the changed design of build D (commit 9f4fb0a) unless
-the row names the frozen design, and names the run that made it. The run
-table is `runs/index.rst`, the ECO's record `runs/vf_slice_eco.rst`
-(section 19) and the sign-off runs `runs/signoff.rst`. Figures of the
+Each figure is of the changed design of build E (commit a50b832) unless
+the row names the frozen design or another build, and names the run that
+made it. The run table is `runs/index.rst`, the ECO's record
+`runs/vf_slice_eco.rst` (section 20) and the sign-off runs `runs/signoff.rst`. Figures of the
 sign-off command come from extracted parasitics; the SRAM macro has a
 typical timing view only, so paths through it, power and IR drop are
 estimates.
