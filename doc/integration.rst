@@ -177,19 +177,21 @@ its pad. The following assumptions must hold in the SoC.
   so the block's power and IR-drop figures use this assumed value and are
   estimates.
 
-The following table gives the sign-off command's figures of build D at TT,
+The following table gives the sign-off command's figures of build E at TT,
 with the sustained workload's activity, and the drop of each level at the
 assumed bumps (the slice with ideal supplies at its M6 pins). The top's
 power counts its four slices as macros. The drops of the two levels add.
+The top's worst drop lies beside slice 1's clock branch, whose buffers the
+late change made SLVT (section 8); it was 1.80% and 2.01% before that.
 
-.. table:: Power and static IR drop, build D (estimates)
+.. table:: Power and static IR drop, build E (estimates)
 
    ==============  ==============  ==============  ==============
    Figure          Slice           Top             Both levels
    ==============  ==============  ==============  ==============
    power           32.1 mW         136.5 mW        top's figure
-   drop, VDD       0.27%           1.80%           2.08%
-   drop, VSS       0.34%           2.01%           2.35%
+   drop, VDD       0.28%           1.95%           2.23%
+   drop, VSS       0.34%           2.18%           2.51%
    ==============  ==============  ==============  ==============
 
 7 Hand-off views

@@ -1437,13 +1437,14 @@ The following table gives the points that are still open.
    * - late change
      - The dirty-release change of section 13 is taken as an ECO on the
        routed slice and passes every design check at both levels, but the
-       goal of nets rerouted (22,546 against 6,000) is missed, since the
-       route lays out every net again.
+       goal of nets rerouted (22,665 against 6,000 on build E) is missed,
+       since the route lays out every net again.
      - 13
    * - clock targets
      - In flat timing the frozen slices' skew (56.5 ps) and the changed
-       slices' (179.3 ps, five new registers on leaves of clock gates)
-       miss 55.5 ps, and the slices' offset from the top's mean (up to
-       31.8 ps) misses 15 ps. The slice branches are not yet balanced on
-       extracted parasitics.
+       slices' (59.2 ps on build E, the frozen gated registers' span
+       widened in the rerouted slice) miss 55.5 ps. With the late change
+       the top's slice branches are balanced on extracted parasitics by
+       buffer flavor, and the changed slices lie within 2.6 ps of the top's
+       mean; the frozen design's offset (up to -28.9 ps) still misses 15 ps.
      - 6.1

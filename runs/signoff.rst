@@ -723,6 +723,41 @@ the goal of nets rerouted and, at the top, the slice's verdict:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL vf_top_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
 
+The changed levels of build E (``runs/vf_slice_eco.rst``, section 20, commit
+a50b832) were first run with ``--record``, since the late change's clock
+and the top's slice branches changed their figures, and then from a
+checkout of commit d8f884d, which holds those rows, without it (``make
+signoff``'s call, ``--out build/signoff_runs/LEVEL``) and with the release
+bars (``--release --out build/signoff_release/LEVEL``):
+
+.. code-block:: text
+
+   OPEN  goals        2 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN vf_slice_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN vf_top_eco (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults
+
+The top's ``frozen`` check passed with the 13 branch buffers of other
+flavors counted as resized cells and listed under ``except``.
+
+With the release bars both compare equal with the record and fail on what
+is open, the goal of nets rerouted and, at the top, the slice's verdict:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL vf_slice_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL vf_top_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
 8 Not checked
 =============
 

@@ -46,27 +46,27 @@ estimates.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +34.7 ps; top +29.6 ps | sign-off of `vf_slice_eco`, `vf_top_eco`, build D | 9f4fb0a |
-| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +0.0 ps (one scan path, no margin); top +7.5 ps | sign-off, build D | 9f4fb0a |
-| Flat timing, both levels | no negative slack | func SS +27.3 ps setup, +18.1 ps hold; FF hold +3.5 ps in both modes | `make flat-timing-eco`, build D | 9f4fb0a |
-| Port budgets, each side of every slice pin group | within its share | all 45 rows within their share (`doc/integration_budgets.inc`) | `make flat-timing-eco`, build D | 9f4fb0a |
-| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 37.1 ps; slices 179.3 ps (fails; frozen 56.5 ps, fails); slice 1 +31.8 ps from the top (fails); top insertion 467.0 ps | `make check-targets-eco`, build D | 9f4fb0a |
-| Throughput, even mix | at least 2.6 op/cycle | 2.6228; 2.6212 with pending entries at the cap | sign-off bench, `vf_slice_eco`, build D | 9f4fb0a |
-| Uncontended latency | at most 11 cycles | 9 | sign-off bench, build D | 9f4fb0a |
-| Slice utilization | 54% at start | 53.996% (69.012 x 176.04 um), kept by the ECO | `make check-targets-eco` | 9f4fb0a |
-| Die area goal | slice 12,150 um2, top 60,450 um2 | slice 12,149 um2; top 60,444 um2 | sign-off `goals`, build D | 9f4fb0a |
-| Plain channel between slices | at most 12 um | 11.928 um | `make check-targets-eco`, build D | 9f4fb0a |
-| SLVT share per level | at most 25% | slice 4.5%, top 4.0% | `make check-targets-eco`, build D | 9f4fb0a |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1.111 ns | slice +4.1 ps (port input `req_data[37]`); top +29.6 ps | sign-off of `vf_slice_eco`, `vf_top_eco`, build E | a50b832 |
+| Hold at SS, TT and FF, 8 ps, both modes | no negative slack | slice +4.7 ps; top +7.5 ps | sign-off, build E | a50b832 |
+| Flat timing, both levels | no negative slack | func SS +32.1 ps setup, +18.1 ps hold; FF hold +7.5 ps in both modes | `make flat-timing-eco`, build E | a50b832 |
+| Port budgets, each side of every slice pin group | within its share | all 45 rows within their share (`doc/integration_budgets.inc`) | `make flat-timing-eco`, build E | a50b832 |
+| Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 37.1 ps; slices 59.2 ps (fails; frozen 56.5 ps, fails); slices +0.8 to +2.6 ps from the top (frozen design up to -28.9 ps, fails); top insertion 467.1 ps | `make check-targets-eco`, build E | a50b832 |
+| Throughput, even mix | at least 2.6 op/cycle | 2.6228; 2.6212 with pending entries at the cap | sign-off bench, `vf_slice_eco`, build E | a50b832 |
+| Uncontended latency | at most 11 cycles | 9 | sign-off bench, build E | a50b832 |
+| Slice utilization | 54% at start | 53.996% (69.012 x 176.04 um), kept by the ECO | `make check-targets-eco`, build E | a50b832 |
+| Die area goal | slice 12,150 um2, top 60,450 um2 | slice 12,149 um2; top 60,444 um2 | sign-off `goals`, build E | a50b832 |
+| Plain channel between slices | at most 12 um | 11.928 um | `make check-targets-eco`, build E | a50b832 |
+| SLVT share per level | at most 25% | slice 4.5%, top 4.0% | `make check-targets-eco`, build E | a50b832 |
 | M6 tracks left to the top | one third | 34.4% (15 bands) | `scripts/check_floorplan.py` | 62da7b6 |
-| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.27% VDD, 0.34% VSS; top 1.80% VDD, 2.01% VSS at the assumed bumps; 2.08% and 2.35% summed | sign-off `ir`, `make check-targets-eco`, build D | 9f4fb0a |
-| Cells | slice 44,000, top 28,000 (limits) | slice 23,440, top 15,382 (synthesis); 100,176 at both levels (sign-off's count) | sign-off `size`, build D | 9f4fb0a |
-| Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage`, build D | 9f4fb0a |
-| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20; top 30 of 30 and 18 of 20 (survivors 92, 96, 101) | sign-off `mutants`, build D | 9f4fb0a |
-| ECO goals | cells added 3,700, nets rerouted 6,000, cells moved 0 | 3,666 added; 22,546 rerouted (fails); 0 moved | sign-off `goals` and `frozen`, build D | 9f4fb0a |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | changed slice `SIGNOFF OPEN` (goals), top with it `SIGNOFF OPEN` (levels), record compared, 0 router markers, DRC and LVS pass; frozen slice and top `SIGNOFF PASS` with `--release` | `runs/vf_slice_eco.rst` section 19, `runs/signoff.rst` section 7 | 9f4fb0a |
-| Scan shift and reset | pass | SCAN PASS and RESET PASS at both levels on the changed netlists | `make dft DFT_STAGE=6_final.v` on build D | 9f4fb0a |
+| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.28% VDD, 0.34% VSS; top 1.95% VDD, 2.18% VSS at the assumed bumps (worst beside slice 1's clock branch, whose buffers are now SLVT); 2.23% and 2.51% summed | sign-off `ir`, `make check-targets-eco`, build E | a50b832 |
+| Cells | slice 44,000, top 28,000 (limits) | slice 23,440, top 15,382 (synthesis) | sign-off `size`, build E | a50b832 |
+| Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage`, build E | a50b832 |
+| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20; top 30 of 30 and 18 of 20 (survivors 92, 96, 101) | sign-off `mutants`, build E | a50b832 |
+| ECO goals | cells added 3,700, nets rerouted 6,000, cells moved 0 | 3,691 added; 22,665 rerouted (fails); 0 moved | sign-off `goals` and `frozen`, build E | a50b832 |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS | changed slice `SIGNOFF OPEN` (goals), top with it `SIGNOFF OPEN` (levels), record compared (19 and 17 rows); with `--release` both fail on those items only, 0 router markers, DRC and LVS pass; frozen slice and top `SIGNOFF PASS` with `--release` (build C) | `runs/vf_slice_eco.rst` section 20, `runs/signoff.rst` section 7 | a50b832 |
+| Scan shift and reset | pass | SCAN PASS and RESET PASS at both levels on the changed netlists | `make dft DFT_STAGE=6_final.v` on build E | a50b832 |
 | Repeatability, clean builds at eight threads | the same outputs | builds A and B the same at every stage but 8 bytes of the slice's global-route database; build C repeats build A's sign-off figures; build D's ECO placement is build C's database exactly | `scripts/compare_builds.py`, `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2; 9f4fb0a |
-| CI | about 20 minutes | 12 min 40 s on a clean clone at eight threads a group, the machine otherwise idle | `.ci/run` | 148c8e7 |
+| CI | about 20 minutes | 12 min 40 s on a clean clone at eight threads a group, the machine otherwise idle (148c8e7); 25 min 16 s at three threads a group beside an eight-thread route (a50b832) | `.ci/run` | 148c8e7; a50b832 |
 
 ## Tools
 
@@ -108,7 +108,7 @@ mutants run beside the flow, each group in order. CI runs it through
 | `make vf_slice_eco` | the late change as an ECO on the routed slice, in `build/vf_slice_eco/` (`ECO_ROUTE_SCOPE` = `all`, the default, routes every net again; `changed` routes the changed nets alone) |
 | `make vf_slice_eco-route-held` | trial, not a stage: the changed nets routed alone with every other wire held, into `build/vf_slice_eco_held/` |
 | `make ci-eco` | the ECO's synthesis, patch and placement on a copy of the slice's `5_1_cts.odb`, which stands in for the routed slice, in `build/ci_eco/`, with the check that every new cell is placed and no frozen cell moved or removed |
-| `make vf_top_eco-views` | the signed-off top timed with the changed slice's views, with its netlist, parasitics and GDS, in `build/vf_top_eco/vf_top/` |
+| `make vf_top_eco-views` | the signed-off top timed with the changed slice's views, its slice clock branches balanced by the threshold flavor of their buffers in place, with its netlist, parasitics and GDS, in `build/vf_top_eco/vf_top/` |
 | `make flat-timing-eco`, `make check-targets-eco` | flat timing with the budget table, and the target script, on the changed design |
 
 `THREADS` sets the thread count of the flow. It is pinned at 8, the count
@@ -127,7 +127,7 @@ when the content of its inputs changes.
 | `formal/` | Murphi models of line order, of the slice pipeline and of the late change |
 | `constraints/` | SDC of each level in `func` and `shift` |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, later stages and the slice ECO |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and two diagnostics of the late change's clock and hold buffers |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | run table, run records and layout pictures |
