@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/vf_top.limits.toml"
-design  = "design.json"
+design  = "designs/vf_top_eco.json"
 
 # ----------------------------------------------------------------------------
 # Coverage
@@ -18,8 +18,11 @@ branches_percent = 100
 # Build outputs
 # ----------------------------------------------------------------------------
 
-# The top's RTL and layout are unchanged, so its netlist is still compared
-# with the frozen top's synthesis
+# The design is the patched copy of the sources (make eco-src), so that the
+# bench, mutants, coverage and workload activity of the top run on the
+# changed slices. The patches change no file of the top's own logic, and its
+# layout is kept, so its netlist is still compared with the frozen top's
+# synthesis.
 [files]
 synth = "build/vf_top/1_synth.v"
 odb   = "build/vf_top_eco/vf_top/6_final.odb"
