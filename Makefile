@@ -98,7 +98,7 @@ include flow/backend.mk
 # while the top is tried out ahead of the slice's routing.
 SLICE_VIEW_SOURCE ?= 6_final
 ABSTRACT_INPUTS := $(BUILD_ROOT)/vf_slice/$(SLICE_VIEW_SOURCE).odb constraints/vf_slice.func.sdc \
-                   flow/load.tcl flow/abstract.tcl \
+                   flow/load.tcl flow/abstract.tcl flow/timing_view.tcl \
                    $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(BUILD_ROOT)/vf_slice/6_final.v)
 VIEW_SETTINGS   := PLATFORM_DIR VT_FLAVORS MACRO_CELL BAND_LAYER
 $(eval $(call backend_stage,vf_slice,abstract,vf_slice.lef,$(ABSTRACT_INPUTS),VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW=lef $(OPENROAD) flow/abstract.tcl,$(VIEW_SETTINGS)))
@@ -181,12 +181,12 @@ $(CI_ECO_START)/4_scan.chains: $(BUILD_ROOT)/vf_slice/4_scan.odb
 # slice's tree stage, and the late change's benches, mutants and coverage
 CI_OUT := $(BUILD_ROOT)/ci
 
-.PHONY: check check-lock check-model check-bench-slice check-bench-top check-trace \
+.PHONY: check check-lock check-configs check-views check-model check-bench-slice check-bench-top check-trace \
         check-proofs check-slvt check-early check-bench-slice-eco check-bench-top-eco
 
 # The benches and mutants run beside the flow, each group in order, after
 # the patched sources are written once
-check: check-lock check-model check-trace check-proofs
+check: check-lock check-configs check-model check-trace check-proofs check-views
 	$(MAKE) eco-src
 	$(MAKE) -j2 --output-sync=recurse check-benches check-flow
 
@@ -218,6 +218,34 @@ check-bench-slice-eco check-bench-top-eco: check-bench-%-eco: eco-src
 
 check-trace:
 	$(PYTHON) scripts/trace_check.py
+
+# Every sign-off configuration of the changed design names the patched
+# sources, and a configuration that names the frozen ones is found
+check-configs:
+	$(PYTHON) scripts/check_configs.py signoff/*.toml
+	$(PYTHON) scripts/check_configs.py --expect-fail tests/configs/frozen_design.toml
+
+# The timing views' clock latency on a two-level test design
+# (tests/timing_view): the views that the flow writes meet flat timing of
+# the same design, and the ones that write_timing_model alone gives are
+# found wrong
+VIEW_TEST := $(CI_OUT)/timing_view
+check-views:
+	@mkdir -p $(VIEW_TEST)
+	@for step in block level flat; do \
+	  OUT=$(VIEW_TEST) STEP=$$step sta -no_init -exit tests/timing_view/view.tcl \
+	    > $(VIEW_TEST)/$$step.log 2>&1 || { tail -n 20 $(VIEW_TEST)/$$step.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/view_latency.py $(VIEW_TEST)/tv_block.lib tv_block $(VIEW_TEST)/flat.log u_block
+	$(PYTHON) scripts/view_latency.py $(VIEW_TEST)/tv_level.lib tv_level $(VIEW_TEST)/flat.log all
+	@for view in tv_block:u_block tv_level:all; do \
+	  if $(PYTHON) scripts/view_latency.py $(VIEW_TEST)/$${view%%:*}.raw.lib $${view%%:*} \
+	      $(VIEW_TEST)/flat.log $${view#*:}; then \
+	    echo "FAIL the check passed write_timing_model's own view of $${view%%:*}"; exit 1; \
+	  else \
+	    echo "PASS the check found write_timing_model's own view of $${view%%:*} wrong"; \
+	  fi; \
+	done
 
 # The reset bypass in test mode, on which the shift constraints rely
 check-proofs:
@@ -276,9 +304,10 @@ vf_top-reset_sim: $(BUILD_ROOT)/vf_top/1_synth.v $(DFT_SLICE)/1_synth.v $(TOP_DF
 	  --work $(DFT_BUILD)/reset/vf_top_1_synth
 	$(PYTHON) scripts/reset_sim.py $(TOP_DFT) --block-netlist $(SLICE_DFT) --work $(DFT_BUILD)/reset/vf_top_$(DFT_NAME)
 
-# Flat timing of both levels, one session for each mode and corner. The runs
-# go one after another, since each writes the netlists it reads. The budget
-# table of the integration notes is written from their logs.
+# Flat timing of both levels, one session for each mode and corner, func
+# also at TT for the clock latency of the timing views. The runs go one
+# after another, since each writes the netlists it reads. The budget table
+# of the integration notes is written from their logs.
 # FLAT_SLICE, FLAT_TOP and FLAT_DIR choose the levels, as flat-timing-eco does
 # for the changed design.
 FLAT_RUN   ?= the build in $(BUILD_ROOT)
@@ -288,7 +317,7 @@ FLAT_DIR   ?= $(BUILD_ROOT)/flat
 .PHONY: flat-timing flat-timing-eco
 flat-timing:
 	@mkdir -p $(FLAT_DIR)/logs
-	@for run in func.slow func.fast shift.slow shift.fast; do \
+	@for run in func.slow func.typical func.fast shift.slow shift.fast; do \
 	  MODE=$${run%.*} CORNER=$${run#*.} THREADS=4 SLICE_BUILD=$(FLAT_SLICE) \
 	    TOP_BUILD=$(FLAT_TOP) FLAT_BUILD=$(FLAT_DIR) \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$$run.log 2>&1 \
@@ -352,7 +381,8 @@ check-targets-eco:
 	$(PYTHON) scripts/check_targets.py $(BUILD_ROOT)/vf_top_eco/vf_top/6_final.odb \
 	  $(SIGNOFF_OUT)/vf_slice_eco $(SIGNOFF_OUT)/vf_top_eco \
 	  --slice-floorplan $(BUILD_ROOT)/vf_slice/2_floorplan.odb \
-	  --flat-log $(BUILD_ROOT)/flat_eco/logs/func.slow.log
+	  --flat-log $(BUILD_ROOT)/flat_eco/logs/func.slow.log \
+	  --slice-views $(BUILD_ROOT)/handoff/vf_slice/vf_slice --top-views $(BUILD_ROOT)/handoff/vf_top/vf_top
 
 # ----------------------------------------------------------------------------
 # Late change

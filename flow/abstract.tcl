@@ -105,6 +105,7 @@ if {$view eq "lef"} {
     read_sdc constraints/$level.func.sdc
     estimate_parasitics -placement
   }
-  write_timing_model -library_name vf_slice_$corner -cell_name vf_slice \
-    $build/vf_slice.$corner.lib
+  # The slice holds no hardened block, only memories
+  source flow/timing_view.tcl
+  write_level_view vf_slice_$corner vf_slice $build/vf_slice.$corner.lib {}
 }

@@ -85,7 +85,7 @@ vf_slice_eco-route-held: $(ECO_BUILD)/eco_2_place.odb
 # ----------------------------------------------------------------------------
 
 ECO_VIEW_INPUTS := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.v constraints/vf_slice.func.sdc \
-                   flow/load.tcl flow/abstract.tcl
+                   flow/load.tcl flow/abstract.tcl flow/timing_view.tcl
 $(eval $(call backend_stage,$(ECO_LEVEL),abstract,vf_slice.lef,$(ECO_VIEW_INPUTS),LEVEL=vf_slice VIEW_SOURCE=6_final VIEW=lef $(OPENROAD) flow/abstract.tcl,$(VIEW_SETTINGS)))
 $(eval $(call backend_stage,$(ECO_LEVEL),view_slow,vf_slice.slow.lib,$(ECO_VIEW_INPUTS),LEVEL=vf_slice VIEW_SOURCE=6_final VIEW=lib CORNER=slow $(OPENROAD) flow/abstract.tcl,$(VIEW_SETTINGS)))
 $(eval $(call backend_stage,$(ECO_LEVEL),view_fast,vf_slice.fast.lib,$(ECO_VIEW_INPUTS),LEVEL=vf_slice VIEW_SOURCE=6_final VIEW=lib CORNER=fast $(OPENROAD) flow/abstract.tcl,$(VIEW_SETTINGS)))
@@ -142,7 +142,7 @@ vf_top_eco-views: $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_BUILD)/6_final.v
 # The changed slice and the top, each with its GDS, abstract, timing views at
 # SS, TT and FF, netlist, SPEF and the SDC of each mode, under build/handoff
 HANDOFF     := $(BUILD_ROOT)/handoff
-HANDOFF_TCL := flow/load.tcl flow/handoff.tcl
+HANDOFF_TCL := flow/load.tcl flow/handoff.tcl flow/timing_view.tcl
 TOP_HANDOFF_INPUTS := $(TOP_ECO_BUILD)/6_final.odb $(TOP_ECO_BUILD)/6_final.v $(ECO_VIEWS) \
                       constraints/vf_top.func.sdc $(HANDOFF_TCL)
 

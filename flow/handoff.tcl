@@ -31,7 +31,14 @@ if {$view eq "lib"} {
   read_sdc constraints/$level.func.sdc
   set_drive 0 [all_inputs]
   read_spef -corner $corner $build/6_final.slow.spef
-  write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
+  # The top's clock latency runs on into the slices' registers, through
+  # the clock tree paths of the slice's view of the same corner
+  set block_views {}
+  if {$level eq "vf_top"} {
+    set block_views [list [file dirname $build]/vf_slice/vf_slice.$corner.lib]
+  }
+  source flow/timing_view.tcl
+  write_level_view ${level}_$corner $level $build/$level.$corner.lib $block_views
 } else {
   # The project's SDC sources the sign-off command's helpers, so the
   # hand-off gets the constraints as OpenSTA resolved them

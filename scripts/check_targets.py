@@ -10,6 +10,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import view_latency  # noqa: E402
+
 # OpenROAD's Python carries the database module, so the script runs itself
 # again inside it when plain Python has none
 try:
@@ -348,6 +351,35 @@ def check_clocks(targets, path):
 
 
 # ----------------------------------------------------------------------------
+# Clock latency of the timing views
+# ----------------------------------------------------------------------------
+
+# Each timing view's clock tree paths against the latency to the registers
+# that flat timing measured at the view's corner (scripts/view_latency.py):
+# the top's against all registers, the slice's against each slice's own
+VIEW_CORNERS = ("slow", "typical", "fast")
+SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+
+
+def check_view_latency(targets, name, prefix, cell, owners, flat_folder):
+    worst = 0.0
+    notes = []
+    sources = []
+    for corner in VIEW_CORNERS:
+        view = f"{prefix}.{corner}.lib"
+        log = os.path.join(flat_folder, f"func.{corner}.log")
+        sources += [view, log]
+        rows, corner_worst = view_latency.compare(view, cell, log, owners)
+        worst = max(worst, corner_worst)
+        for clock, owner, bound, view_ps, measured in rows:
+            if abs(view_ps - measured) > view_latency.MARGIN_PS or owner in ("all", owners[0]):
+                notes.append(f"{corner} {clock} {owner} {bound}: view {view_ps:.1f} ps, "
+                             f"flat {measured:.1f} ps")
+    targets.result(name, f"{worst:.1f} ps off", f"within {view_latency.MARGIN_PS:g} ps of flat",
+                   worst <= view_latency.MARGIN_PS, sources[:2] + ["..."], notes)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -366,7 +398,14 @@ def main():
                         help="top netlist or DEF for SLVT (default: layout/final.v of its run)")
     parser.add_argument("--flat-log",
                         help="log of flat timing in func at the slow corner (default: "
-                             "flat/logs/func.slow.log beside the top's build folder)")
+                             "flat/logs/func.slow.log beside the top's build folder); the "
+                             "view latency reads func.typical.log and func.fast.log beside it")
+    parser.add_argument("--slice-views",
+                        help="slice timing views without .CORNER.lib (default: "
+                             "vf_slice/vf_slice beside the top's build folder)")
+    parser.add_argument("--top-views",
+                        help="top timing views without .CORNER.lib (default: none, the "
+                             "frozen top has none)")
     args = parser.parse_args()
 
     build = os.path.dirname(os.path.dirname(os.path.abspath(args.top_database)))
@@ -375,6 +414,7 @@ def main():
     slice_netlist = args.slice_netlist or os.path.join(args.slice_signoff, "layout", "final.v")
     top_netlist = args.top_netlist or os.path.join(args.top_signoff, "layout", "final.v")
     flat_log = args.flat_log or os.path.relpath(os.path.join(build, "flat", "logs", "func.slow.log"))
+    slice_views = args.slice_views or os.path.relpath(os.path.join(build, SLICE, SLICE))
     targets = Targets()
 
     try:
@@ -395,6 +435,16 @@ def main():
     except UNREADABLE as error:
         targets.result("clk skew", "unread", f"at most {CLOCK_SKEW_PS:g} ps a level", False,
                        [flat_log], [str(error)])
+
+    views = [("slice view latency", slice_views, SLICE, SLICES)]
+    if args.top_views:
+        views.append(("top view latency", args.top_views, TOP, ["all"]))
+    for name, prefix, cell, owners in views:
+        try:
+            check_view_latency(targets, name, prefix, cell, owners, os.path.dirname(flat_log))
+        except UNREADABLE as error:
+            targets.result(name, "unread", f"within {view_latency.MARGIN_PS:g} ps of flat",
+                           False, [prefix], [str(error)])
 
     if targets.failed:
         print(f"FAIL  {targets.failed} of {targets.count} targets")

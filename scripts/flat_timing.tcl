@@ -104,11 +104,11 @@ set top_build   [setting TOP_BUILD build/vf_top]
 set flat_build  [setting FLAT_BUILD build/flat]
 set mode        [setting MODE func]
 set threads     [setting THREADS 4]
-set corner      [string map {SS slow FF fast ss slow ff fast} [setting CORNER slow]]
-if {$corner ni {slow fast}} {
-  fail "CORNER must be slow (SS) or fast (FF), not $corner"
+set corner      [string map {SS slow TT typical FF fast ss slow tt typical ff fast} [setting CORNER slow]]
+if {$corner ni {slow typical fast}} {
+  fail "CORNER must be slow (SS), typical (TT) or fast (FF), not $corner"
 }
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 
 set stage [setting STAGE ""]
 if {$stage eq ""} {
@@ -159,7 +159,9 @@ proc level_views {level build variable} {
     }
     set source "read from $spef"
   } else {
-    foreach candidate [list $build/$stage.$corner.spef $build/$stage.spef] {
+    # The kit's extraction rules have one corner, so the flow's one SPEF
+    # serves every corner
+    foreach candidate [list $build/$stage.$corner.spef $build/$stage.slow.spef $build/$stage.spef] {
       if {[file exists $candidate]} {
         set spef $candidate
         set source "read from $spef"
@@ -688,6 +690,24 @@ foreach pins $over_paths {
 puts ""
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -digits 1
+
+# ============================================================================
+# Clock latency to the registers, for the timing views
+# ============================================================================
+
+# Without derates, as the timing views are written: the earliest and the
+# latest arrival at the flip-flops of the whole design and inside each
+# slice, against which scripts/view_latency.py holds the views' clock tree
+# paths. Nothing is timed after this.
+source [file join [file dirname [info script]] register_latency.tcl]
+unset_timing_derate
+puts ""
+puts "-- clock latency to the flip-flops without derates (ps)"
+puts [format "%-7s %-9s %-9s %7s %9s %9s %9s %9s" LATENCY clock owner sinks earliest latest \
+  "pin early" "pin late"]
+foreach clock {clk ring_clk} {
+  print_register_latency $clock $slices
+}
 
 # ============================================================================
 # Verdict

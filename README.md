@@ -79,10 +79,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 
 ## Use
 
-The test command is `make check`. It runs the lock comparison, the reference
-model's tests, the testbench, mutants and coverage of both levels through
+The test command is `make check`. It runs the lock comparison, the check
+that every sign-off configuration of a changed level names the patched
+sources, the reference model's tests, the testbench, mutants and coverage of both levels through
 `signoff`, the same for the late change's patched sources, the trace replay
-through the reference model, the proof of the reset bypass in test mode, the
+through the reference model, the proof of the reset bypass in test mode,
+the timing views' clock latency on a two-level test design against its
+flat timing, the
 slice flow through global placement with the floorplan check, the SLVT share,
 early sign-off of both levels, and the late change's synthesis, patch and
 placement on the slice's clock tree stage (`make ci-eco`). The benches and
@@ -95,7 +98,7 @@ mutants run beside the flow, each group in order. CI runs it through
 | `make vf_slice-image`, `make vf_top-image` | pictures of the placed levels |
 | `make model` | the three protocol models (outside CI, about three minutes) |
 | `make dft` | scan shift and four-state reset simulations of both levels (`DFT_SLICE`, `DFT_TOP` choose the changed design's netlists) |
-| `make flat-timing` | flat timing of both levels in every mode at SS and FF, and the port budget table |
+| `make flat-timing` | flat timing of both levels in every mode at SS and FF, in func also at TT, the clock latency to the flip-flops without derates, and the port budget table |
 | `make vf_slice-route`, `make vf_top-route` | clock tree, balance on the global routes, global and detailed route of a level |
 | `make vf_slice-eco`, `make vf_top-eco` | the routed level extracted, and where it misses setup, slew or 5 ps of hold, repaired and routed again (`5_4_eco.odb`) |
 | `make vf_slice-swap`, `make vf_top-swap` | paths still under 5 ps of hold given slower cell flavours, with no wire changed (`5_5_swap.odb`) |
@@ -103,7 +106,7 @@ mutants run beside the flow, each group in order. CI runs it through
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode of the changed slice and the top under `build/handoff/` (`make frozen-views` collects the frozen levels' outputs) |
 | `make signoff` | both levels to GDS, the late change and the top with it, the hand-off views, the sign-off command on all four configurations compared with `runs/signoff.csv`, and the project's own scripts on the frozen and the changed design (many hours at eight threads from an empty build folder, outside CI; `SIGNOFF_FLAGS=--release` for a release) |
 | `make record` | the sign-off command with `--record` on the configurations in `RECORD` (all four by default), after a deliberate change of the figures, whose commit gives the reason |
-| `make check-targets` | channel width, summed drop, utilization, SLVT share and the clock targets of both levels |
+| `make check-targets` | channel width, summed drop, utilization, SLVT share, the clock targets of both levels, and each timing view's clock tree paths against the latency that flat timing measures at its corner (`make check-targets-eco` checks the delivered views of both levels) |
 | `make eco-src` | the late change's patches in `eco/` applied to a copy of the sources in `build/eco/src` |
 | `make vf_slice_eco` | the late change as an ECO on the routed slice, in `build/vf_slice_eco/` (`ECO_ROUTE_SCOPE` = `all`, the default, routes every net again; `changed` routes the changed nets alone) |
 | `make vf_slice_eco-route-held` | trial, not a stage: the changed nets routed alone with every other wire held, into `build/vf_slice_eco_held/` |
