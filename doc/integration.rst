@@ -98,9 +98,9 @@ independent. What a reset of one domain alone does is given in the Tacora-VF
 interface, section 8.
 
 After ``rst_n`` the block initializes its directories before it accepts the
-first request. Each slice then returns its 64 request credits to the
-router, one per cycle, and ``req*_ready`` rises about 330 cycles after
-``rst_n`` is released. The LLC needs no count of its own, because
+first request. Each slice then returns its 64 request credits to the router,
+one per cycle, and ``req*_ready`` rises at the cycle that the Tacora-VF
+interface, section 8.1, gives. The LLC needs no count of its own, because
 ``req*_ready`` stays 0 until then. A request presented in the first cycle in
 which ``req*_ready`` is 1 is accepted.
 
@@ -121,12 +121,12 @@ passes nothing before that, so a packet that was cut by the reset, or that
 starts too early, is ignored whole and must be sent again. The exact rule is
 given in the Tacora-VF interface, section 8.2.
 
-Settings written over the ring survive a reset of either domain alone and
-are back in force shortly after it ends. A COMMAND write is an event and is
+Settings written over the ring survive a ``clk`` reset alone, and a ring reset
+returns them to their defaults (ENABLE 1). A COMMAND write is an event and is
 not repeated after a reset. A COMMAND write that a reset of either domain
 overtakes before it has taken effect is cancelled, and software must write it
-again. Software that needs to know when a ``clk``
-reset has finished can read STATUS bit 0 of each slice.
+again. Software that needs to know when a ``clk`` reset has finished can read
+STATUS bit 0 of each slice.
 
 After the late change, every LOOKUP_VICTIM returns DROP after a ``clk`` reset
 until software releases each slice. The LLC sends one opcode 7 of the line

@@ -417,7 +417,8 @@ acceptance order alone, as the reference model gives it.
 The order of decisions is free. Two decisions may leave in any order, on
 either decision channel, whether or not they come from one slice or one
 line. The controller matches them by their LLC slice number and transaction
-tag.
+tag. A decision waits only for its own channel, so while one ``dec*_ready``
+is held at 0 the other channel keeps taking decisions.
 
 The following table gives the cases where two requests meet on one
 resource.
@@ -483,18 +484,19 @@ at the edge where the reset begins. A request that was accepted before the
 reset and has not produced its decision or update is lost. This is allowed,
 since every decision is a hint.
 
-A ``clk`` reset alone empties every queue, in-flight table and station,
-clears the pseudo-LRU state and every ``clk``-domain counter, and marks every
-way of every set invalid (initialization). Initialization takes 256 cycles
-after the reset synchronizer releases, and every ``req*_ready`` stays 0 until
-all four slices have finished it and returned their 64 request credits, about
-330 cycles after ``rst_n`` rises. The first request may then be accepted at
-the first edge at which ``req*_ready`` is 1. The ring keeps working
-throughout. The ``clk``-domain copy of every slice setting returns to its
-default and is then reloaded from the ring-domain copy, so the setting that
-software last wrote is back in force within 8 ``ring_clk`` cycles of the
-reset's release. A pending parity injection is cancelled. After the late
-change the reset also sets the hold of section 11.2.
+A ``clk`` reset alone empties every queue, in-flight table and station, clears
+the pseudo-LRU state and every ``clk``-domain counter, and marks every way of
+every set invalid (initialization). Initialization takes 256 cycles after the
+reset synchronizer releases, and every ``req*_ready`` stays 0 until all four
+slices have finished it and returned their 64 request credits, 329 ``clk``
+cycles after ``rst_n`` rises (one more when the release meets a synchronizer
+edge). The first request may then be accepted at the first edge at which
+``req*_ready`` is 1. The ring keeps working throughout. The ``clk``-domain
+copy of every slice setting returns to its default and is then reloaded from
+the ring-domain copy, so the setting that software last wrote is back in force
+within 8 ``ring_clk`` cycles of the reset's release. A pending parity
+injection is cancelled. After the late change the reset also sets the hold of
+section 11.2.
 
 8.2 Ring reset ``ring_rst_n``
 -----------------------------
@@ -502,9 +504,9 @@ change the reset also sets the hold of section 11.2.
 While ``ring_rst_n`` is 0, ``ring_out_valid`` is 0. A ``ring_clk`` reset alone
 returns every ring node to idle and every slice register to its default
 (ENABLE 1), and the default is then copied into the ``clk`` domain within 8
-``ring_clk`` cycles. A pending parity injection is cancelled. Requests and
-decisions continue without a break, and counters in the ``clk`` domain keep
-their values.
+``ring_clk`` cycles after ``ring_rst_n`` rises. A pending parity injection is
+cancelled. Requests and decisions continue without a break, and counters in
+the ``clk`` domain keep their values.
 
 After ``ring_rst_n`` is released, the ring input ignores every byte until
 both of the following hold: the third rising edge of ``ring_clk`` after the
@@ -512,7 +514,8 @@ release has passed, and ``ring_in_valid`` has since been sampled 0 at least
 once. A packet that was under way at the release, or that begins before
 these conditions hold, is therefore ignored whole. The first packet that
 counts is the first one whose first byte follows a sampled 0 of
-``ring_in_valid`` after the third edge.
+``ring_in_valid`` after the third edge. A 0 sampled at the third edge itself
+does not count.
 
 9 Register ring
 ===============
@@ -632,14 +635,16 @@ STATUS shows the ``clk``-domain state through two-stage synchronizers, no
 more than 4 ``ring_clk`` cycles old when the read byte passes the node.
 
 COMMAND is a one-shot event. It acts once, only when a ring write to it is
-decoded, and it is never repeated by the copy of settings that follows a
-reset of either domain. Each bit acts on its own, so one write can carry
-several commands, and a later COMMAND write never cancels a command of an
-earlier one. When one write sets bits 1 and 2, the release is decided on the
-earlier arm and the write then arms the slice again. A write of 1 to bit 0
-arms the injection within 8 ``ring_clk`` cycles after the packet's last byte
-passes the node. The injection stays armed until the slice writes a
-directory word, and arming it again before then adds no second injection.
+decoded, and it is never repeated by the copy of settings that follows a reset
+of either domain. Each bit acts on its own, so one write can carry several
+commands, and a later COMMAND write never cancels a command of an earlier one.
+A COMMAND write that passes the node while ``rst_n`` is 0 is cancelled, and
+one that passes it 3 ``ring_clk`` cycles or more after ``rst_n`` rises acts.
+When one write sets bits 1 and 2, the release is decided on the earlier arm
+and the write then arms the slice again. A write of 1 to bit 0 arms the
+injection within 8 ``ring_clk`` cycles after the packet's last byte passes the
+node. The injection stays armed until the slice writes a directory word, and
+arming it again before then adds no second injection.
 
 Two packets to one node are at least 4 ``ring_clk`` cycles apart (section
 9.1). Two COMMAND writes to one slice arm the injection twice at any spacing,
@@ -699,11 +704,14 @@ Every counter is 16 bits wide, counts in the ``clk`` domain, wraps at
 65,536, and is cleared by a ``clk`` reset only. The ring domain keeps a
 snapshot of every counter, refreshed continuously by a handshake. A read
 returns a value no older than 16 ``ring_clk`` cycles before the read byte
-passes the node. A read of a low byte also stores the high byte of the same
+passes the node. A read that passes a slice's node within 10 ``ring_clk``
+cycles after ``ring_rst_n`` rises may return the value from when the reset
+began. A read of a low byte also stores the high byte of the same
 snapshot, and a following read of the high byte returns that stored value,
 so a read of the low byte then the high byte gives one consistent 16-bit
 value. A high byte read without a preceding low-byte read returns the stored
-value of the last low-byte read of that counter, or 0.
+value of the last low-byte read of that counter, or 0 when there was none
+since the last ``ring_clk`` reset.
 
 10 Slice interface
 ==================
@@ -877,6 +885,9 @@ release, whether or not the hold is set, by the following procedure.
 5. From 12 ``ring_clk`` cycles after that packet's last byte has passed the
    node, read STATUS. When bit 1 or bit 2 is still 1, software starts
    again at step 1.
+
+Step 2 needs a pause in dirty writebacks, and until a release acts every
+LOOKUP_VICTIM of the slice returns DROP.
 
 RESERVED_OPS is read before the transfer count, so that a match shows that
 every opcode 7 transferred before the read has passed IS. Step 2 alone

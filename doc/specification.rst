@@ -218,8 +218,8 @@ parity and the parity injection are given in the Tacora-VF interface,
 sections 5.1, 5.2 and 5.5. Initialization takes 256 cycles (one set per
 cycle, all four ways written together) and ends before the slice returns its
 first request credit. With the two synchronizer stages at each level and the
-64 credits returned one per cycle, ``req*_ready`` rises about 330 cycles
-after ``rst_n`` is released.
+64 credits returned one per cycle, ``req*_ready`` rises at the cycle that
+the Tacora-VF interface, section 8.1, gives.
 
 4 Top
 =====
