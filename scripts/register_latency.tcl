@@ -15,14 +15,8 @@
 # the block's own latency is earliest - pin_earliest and latest - pin_latest.
 # The caller removes derates first where the latency is to be compared with
 # a timing view.
-proc pin_clocked_by {pin clock} {
-  foreach pin_clock [get_property $pin clocks] {
-    if {[get_full_name $pin_clock] eq $clock} {
-      return 1
-    }
-  }
-  return 0
-}
+# clocked_by comes with the views' own latency procedures
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow timing_view.tcl]
 
 proc print_register_latency {clock blocks} {
   set rise_edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
@@ -31,7 +25,7 @@ proc print_register_latency {clock blocks} {
   foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
     set cell [get_cells -of_objects $pin]
     if {[get_property [get_lib_cells -of_objects $cell] is_memory] ||
-        ![pin_clocked_by $pin $clock]} {
+        ![clocked_by $pin $clock]} {
       continue
     }
     set owner top
