@@ -51,8 +51,8 @@ estimates.
 | Flat timing, both levels | no negative slack | func SS +32.1 ps setup, +18.1 ps hold; FF hold +7.5 ps in both modes | `make flat-timing-eco`, build E | a50b832 |
 | Port budgets, each side of every slice pin group | within its share | all 45 rows within their share (`doc/integration_budgets.inc`) | `make flat-timing-eco`, build E | a50b832 |
 | Clock skew at each level, slice mean within 15 ps of the top | 55.5 ps, 15 ps | top 37.1 ps; slices 59.2 ps (fails; frozen 56.5 ps, fails); slices +0.8 to +2.6 ps from the top (frozen design up to -28.9 ps, fails); top insertion 467.1 ps | `make check-targets-eco`, build E | a50b832 |
-| Throughput, even mix | at least 2.6 op/cycle | 2.6228; 2.6212 with pending entries at the cap | sign-off bench, `vf_slice_eco`, build E | a50b832 |
-| Uncontended latency | at most 11 cycles | 9 | sign-off bench, build E | a50b832 |
+| Throughput, even mix | at least 2.6 op/cycle | 2.6228 at both levels; 2.6212 with pending entries at the cap | sign-off bench of `vf_slice_eco` (build E) and of `vf_top_eco` on the patched sources (`make check-bench-top-eco`) | a50b832; a57fe4c |
+| Uncontended latency | at most 11 cycles | 9 at both levels | sign-off bench of `vf_slice_eco` (build E) and of `vf_top_eco` (`make check-bench-top-eco`) | a50b832; a57fe4c |
 | Slice utilization | 54% at start | 53.996% (69.012 x 176.04 um), kept by the ECO | `make check-targets-eco`, build E | a50b832 |
 | Die area goal | slice 12,150 um2, top 60,450 um2 | slice 12,149 um2; top 60,444 um2 | sign-off `goals`, build E | a50b832 |
 | Plain channel between slices | at most 12 um | 11.928 um | `make check-targets-eco`, build E | a50b832 |
@@ -60,8 +60,8 @@ estimates.
 | M6 tracks left to the top | one third | 34.4% (15 bands) | `scripts/check_floorplan.py` | 62da7b6 |
 | Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.28% VDD, 0.34% VSS; top 1.95% VDD, 2.18% VSS at the assumed bumps (worst beside slice 1's clock branch, whose buffers are now SLVT); 2.23% and 2.51% summed | sign-off `ir`, `make check-targets-eco`, build E | a50b832 |
 | Cells | slice 44,000, top 28,000 (limits) | slice 23,440, top 15,382 (synthesis) | sign-off `size`, build E | a50b832 |
-| Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage`, build E | a50b832 |
-| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20; top 30 of 30 and 18 of 20 (survivors 92, 96, 101) | sign-off `mutants`, build E | a50b832 |
+| Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` of `vf_slice_eco` (build E) and of `vf_top_eco` (`make check-bench-top-eco`) | a50b832; a57fe4c |
+| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 92); top 30 of 30 and 17 of 20 (survivors 92, 100, 107; `runs/signoff.rst` section 1 gives why no test tells them from the design) | sign-off `mutants` of `vf_slice_eco` (build E) and of `vf_top_eco` (`make check-bench-top-eco`) | a50b832; a57fe4c |
 | ECO goals | cells added 3,700, nets rerouted 6,000, cells moved 0 | 3,691 added; 22,665 rerouted (fails); 0 moved | sign-off `goals` and `frozen`, build E | a50b832 |
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | changed slice `SIGNOFF OPEN` (goals), top with it `SIGNOFF OPEN` (levels), record compared (19 and 17 rows); with `--release` both fail on those items only, 0 router markers, DRC and LVS pass; frozen slice and top `SIGNOFF PASS` with `--release` (build C) | `runs/vf_slice_eco.rst` section 20, `runs/signoff.rst` section 7 | a50b832 |
 | Scan shift and reset | pass | SCAN PASS and RESET PASS at both levels on the changed netlists | `make dft DFT_STAGE=6_final.v` on build E | a50b832 |
