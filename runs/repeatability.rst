@@ -184,3 +184,28 @@ slice, 39 of the top) to ``runs/build_c.manifest``; the script compares a build 
 such a file in place of a second folder. It was seen to fail on a manifest
 with one digest changed (``FAIL 1 of 43 outputs differ or are missing``)
 and on a line that is not a manifest line.
+
+6 Build F, a clean build on a fourth machine
+============================================
+
+The machine of section 5 was replaced with its build folders. Build F was
+built into an empty build folder at eight threads from commit cdf8951, with
+the slice's views written by ``flow/timing_view.tcl`` of commit 43cd26f,
+which the run reached before its view stages (``make vf_slice-views``, 2 h
+37 min; then ``make -j2 vf_top-views vf_slice_eco``, each at eight
+threads). Compared with ``runs/build_c.manifest`` (``scripts/compare_builds.py
+build runs/build_c.manifest``), every stage output of both levels is the
+same file, the GDS and LEF files included, except five:
+
+* the slice's three Liberty views, whose clock tree paths at ``clk`` now
+  give the earliest flip-flop as their minimum (Tacora-VF signoff runs,
+  section 9); the same database written again with the view script of
+  cdf8951 gives build C's three files byte for byte;
+* the top's two placement reports (``5_dplace.hold.txt`` and
+  ``5_dplace.summary.txt``), which time the slices with ideal clocks and
+  so read the slice model's minimum clock tree path. No database of the top
+  differs.
+
+The route stage's markers after each pass were 8,389, 1,111, 727, 19, 6, 6
+and 0, as in builds A and C. ``runs/build_f.manifest`` holds build F's 82
+digests, written by ``scripts/compare_builds.py --write-manifest``.

@@ -15,10 +15,14 @@ import argparse
 import re
 import sys
 
-# The view is written at the level's own clock port with an ideal edge, and
-# flat timing reads the block in place, where its clock pin has the slew of
-# the top's branch; a view further off than this is wrong
-MARGIN_PS = 5.0
+# A view differs from flat timing by the abstraction it is made of. A
+# block's view starts at an ideal edge on its clock port, where in place the
+# pin has the slew of the top's branch: the slice's views of build F read up
+# to 2.9 ps late. The top's own timing, from which its view is written,
+# loads each slice's clock pin with the model's lumped pin capacitance,
+# where flat timing has the wire inside: it reads the slice pins up to
+# 3.9 ps late at SS. A view further off than the two together is wrong.
+MARGIN_PS = 8.0
 
 CLOCKS = ("clk", "ring_clk")
 
