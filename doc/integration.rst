@@ -73,20 +73,25 @@ slice's own insertion delay, so that the registers of both levels see
 are given in the Tacora-VF specification, section 6.1, and the figures of
 the current build in section 8 below.
 
-The following table gives the ``clk`` latency of the timing views of build
-E (commit a50b832), the changed slice's abstract and the top's, from the
-clock pin to the earliest and the latest clock sink, rising edge, as the
-views' clock tree path arcs give it.
+Each timing view gives at its clock pins, as minimum and maximum clock tree
+path, the earliest and the latest arrival at the level's flip-flops, the
+slices' flip-flops included in the top's, without derates (memories and
+clock gates are no sinks). The following table gives the ``clk`` latency,
+rising edge, of the views of build F's frozen levels: the slice's from its
+flow, the top's written by the hand-off script from the frozen top for the
+comparison (Sign-off runs, section 9). Each lies within 8 ps of
+flat timing at its corner (5.1 ps at most); ``make check-targets-eco``
+holds the delivered views to the same.
 
-.. table:: Clock latency of the delivered views
+.. table:: Clock latency of the views, build F
 
    =========  ==========  ==========  ==========
    View       SS          TT          FF
    =========  ==========  ==========  ==========
-   vf_slice   139.4 to    107.7 to    89.8 to
-              268.4 ps    210.0 ps    177.1 ps
-   vf_top     208.1 to    150.2 to    116.8 to
-              216.4 ps    173.1 ps    150.6 ps
+   vf_slice   194.0 to    141.9 to    112.8 to
+              259.2 ps    202.4 ps    170.5 ps
+   vf_top     380.1 to    283.8 to    225.6 to
+              500.7 ps    386.6 ps    327.1 ps
    =========  ==========  ==========  ==========
 
 The SoC provides two active-low resets, ``rst_n`` for the ``clk`` domain and
@@ -216,7 +221,10 @@ views contain the slices.
        M6 bands left open
    * - Liberty
      - timing model at SS, TT and FF, each written in a session of its own,
-       the top's with the inputs' driving cell left out of every arc
+       the top's with the inputs' driving cell left out of every arc; each
+       clock pin's minimum and maximum clock tree path is the earliest and
+       the latest arrival at the level's flip-flops, the slices' included,
+       without derates
    * - netlist
      - final Verilog netlist, scan-stitched
    * - SPEF
@@ -295,7 +303,8 @@ but the frozen gated registers of the request ingress arrive later and
 more unevenly in the changed slice than in the frozen one (56.5 ps, which
 misses too). Every path meets setup and hold with these arrivals. The
 SoC's clock tree needs only the latency of the Liberty model at the
-``clk`` pin.
+``clk`` pin, whose clock tree paths run to the flip-flops of both levels
+(section 3).
 
 9 Status
 ========

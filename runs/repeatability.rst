@@ -198,7 +198,7 @@ build runs/build_c.manifest``), every stage output of both levels is the
 same file, the GDS and LEF files included, except five:
 
 * the slice's three Liberty views, whose clock tree paths at ``clk`` now
-  give the earliest flip-flop as their minimum (Tacora-VF signoff runs,
+  give the earliest flip-flop as their minimum (Sign-off runs,
   section 9); the same database written again with the view script of
   cdf8951 gives build C's three files byte for byte;
 * the top's two placement reports (``5_dplace.hold.txt`` and

@@ -767,3 +767,85 @@ traced the GDS's metal and vias to the cells' pins and extracted no device.
 The DRC deck ran on a sample of the die's windows, and the markers of twelve
 rules that the kit's own blocks break too were not judged. The drop is
 static, with the SRAM's power as the limits state it.
+
+9 Build F: the frozen levels again, and the views' clock latency
+================================================================
+
+Build F is a clean build on a replaced machine (Tacora-VF repeatability,
+section 6): every database and GDS of both frozen levels is build C's, and
+the slice's Liberty views differ only in their minimum clock tree path at
+``clk``, which now gives the earliest flip-flop (``flow/timing_view.tcl``,
+commit 43cd26f). The sign-off command ran on each frozen level at six
+jobs, without ``--record``, then ``make flat-timing`` (now with ``func`` at
+TT) and ``make check-targets``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   VERDICT PASS flat 6_final func slow: setup WNS 33.1 ps (0 failing), hold WNS 18.1 ps (0 failing), ...
+   VERDICT PASS flat 6_final func typical: setup WNS 198.8 ps (0 failing), hold WNS 12.9 ps (0 failing), ...
+   VERDICT PASS flat 6_final func fast: setup WNS 282.1 ps (0 failing), hold WNS 7.5 ps (0 failing), ...
+   VERDICT PASS flat 6_final shift slow: setup WNS 751.4 ps (0 failing), hold WNS 18.1 ps (0 failing)
+   VERDICT PASS flat 6_final shift fast: setup WNS 879.6 ps (0 failing), hold WNS 7.5 ps (0 failing)
+
+   FAIL  clk skew             56.5 ps (u_slice0)       at most 55.5 ps a level
+   FAIL  slice clk offset     -28.9 ps (u_slice2)      within 15 ps of the top
+   PASS  slice view latency   2.9 ps off               within 8 ps of flat
+   FAIL  2 of 11 targets
+
+Both levels pass with the record compared, and the figures are build C's
+(section 6). The two failing targets are the frozen design's, in
+signoff/pending.
+
+Flat timing now prints, without derates, the earliest and the latest
+arrival at the flip-flops of the whole design and inside each slice
+(``LATENCY`` lines). At SS, ``clk`` reaches the flip-flops of both levels
+between 375.8 and 495.7 ps (top 413.1 to 465.6 ps) and the slices' clock
+pins between 181.8 and 237.6 ps. The views against these figures
+(``scripts/view_latency.py``, worst difference over ``clk`` and
+``ring_clk``, minimum and maximum):
+
+.. list-table:: Clock tree paths of the views against flat timing, build F
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - View
+     - SS
+     - TT
+     - FF
+   * - slice, written by cdf8951 (build C's files)
+     - 67.0 ps off
+     - 42.9 ps off
+     - 29.7 ps off
+   * - slice, written by 43cd26f
+     - 1.2 ps
+     - 2.3 ps
+     - 2.9 ps
+   * - top, written by cdf8951's hand-off script
+     - 254.2 ps off
+     - 198.1 ps off
+     - 166.1 ps off
+   * - top, written by 43cd26f's hand-off script
+     - 5.1 ps
+     - 4.5 ps
+     - 4.9 ps
+
+The slice views of cdf8951 give an SRAM's clock pin as the earliest sink
+(127.5 ps at SS against 193.0 ps at the first flip-flop in place). The top
+views of cdf8951 stop at the slices' clock pins (241.5 ps at SS against
+495.7 ps at the latest flip-flop). The top views in this table were
+written from the frozen top's final database and the frozen slice's views
+by the two scripts outside the build's stages, for this comparison; the
+delivered top views are the changed design's (``make views``). The
+remaining difference of the top's views is the top's own timing of the
+slice clock pins, which loads each with the model's lumped pin capacitance
+and reads it 3.9 ps later than flat timing, plus the slice view's ideal
+edge; ``scripts/view_latency.py`` allows the two together (8 ps).
+
+The changed design of build F (``make vf_slice_eco``, then ``make
+vf_top_eco-views views``) was still in its ECO route when this record was
+written, so its views, flat timing and sign-off are not in this section.

@@ -27,8 +27,15 @@ both modes at SS and FF with every pin group within its share, the slices'
 registers lie within 2.6 ps of the top's mean clock arrival, and the scan
 shift and reset simulations pass. The target script misses the slices'
 `clk` skew (59.2 ps against 55.5 ps; the frozen slice's own is 56.5 ps).
-The hand-off views build with `make views`. A `make signoff` from a clean
-clone of the release commit was not run: build E's ECO stages ran from the
+The hand-off views build with `make views`, and since commit 43cd26f each
+clock pin's clock tree paths in them run to the flip-flops of both levels.
+Build E's views, written before that, give the top's `clk` latency as the
+arrival at the slice clock pins (about 250 ps short) and the slice's
+earliest sink as an SRAM, so they are not to be delivered; build F, a
+clean build on a replaced machine, repeats build C's frozen levels
+(`SIGNOFF PASS` for both, record compared) with the new views, and its
+changed design was still in the ECO's route at the last commit. A `make
+signoff` from a clean clone of the release commit was not run: build E's ECO stages ran from the
 placement on, with build C's synthesis, patch and frozen levels. Open items
 are listed in `signoff/pending`.
 
@@ -65,7 +72,7 @@ estimates.
 | ECO goals | cells added 3,700, nets rerouted 6,000, cells moved 0 | 3,691 added; 22,665 rerouted (fails); 0 moved | sign-off `goals` and `frozen`, build E | a50b832 |
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | changed slice `SIGNOFF OPEN` (goals), top with it `SIGNOFF OPEN` (levels), record compared (19 and 17 rows); with `--release` both fail on those items only, 0 router markers, DRC and LVS pass; frozen slice and top `SIGNOFF PASS` with `--release` (build C) | `runs/vf_slice_eco.rst` section 20, `runs/signoff.rst` section 7 | a50b832 |
 | Scan shift and reset | pass | SCAN PASS and RESET PASS at both levels on the changed netlists | `make dft DFT_STAGE=6_final.v` on build E | a50b832 |
-| Repeatability, clean builds at eight threads | the same outputs | builds A and B the same at every stage but 8 bytes of the slice's global-route database; build C repeats build A's sign-off figures; build D's ECO placement is build C's database exactly | `scripts/compare_builds.py`, `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2; 9f4fb0a |
+| Repeatability, clean builds at eight threads | the same outputs | builds A and B the same at every stage but 8 bytes of the slice's global-route database; build C repeats build A's sign-off figures; build D's ECO placement is build C's database exactly; build F repeats every database and GDS of build C's frozen levels | `scripts/compare_builds.py`, `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2; 9f4fb0a; 43cd26f |
 | CI | about 20 minutes | 12 min 40 s on a clean clone at eight threads a group, the machine otherwise idle (148c8e7); 25 min 16 s at three threads a group beside an eight-thread route (a50b832); 12 min 47 s at eight threads, the machine otherwise idle (b48787e) | `.ci/run` | 148c8e7; a50b832; b48787e |
 
 ## Tools
