@@ -77,21 +77,20 @@ Each timing view gives at its clock pins, as minimum and maximum clock tree
 path, the earliest and the latest arrival at the level's flip-flops, the
 slices' flip-flops included in the top's, without derates (memories and
 clock gates are no sinks). The following table gives the ``clk`` latency,
-rising edge, of the views of build F's frozen levels: the slice's from its
-flow, the top's written by the hand-off script from the frozen top for the
-comparison (Sign-off runs, section 9). Each lies within 8 ps of
-flat timing at its corner (5.1 ps at most); ``make check-targets-eco``
-holds the delivered views to the same.
+rising edge, of the delivered views of build F (``make views``: the
+changed slice and the top with it). Each lies within 8 ps of flat timing
+of the same design at its corner, the top's at most 6.3 ps off and the
+slice's 3.3 ps (``make check-targets-eco``; Sign-off runs, section 9).
 
-.. table:: Clock latency of the views, build F
+.. table:: Clock latency of the delivered views, build F
 
    =========  ==========  ==========  ==========
    View       SS          TT          FF
    =========  ==========  ==========  ==========
-   vf_slice   194.0 to    141.9 to    112.8 to
-              259.2 ps    202.4 ps    170.5 ps
-   vf_top     380.1 to    283.8 to    225.6 to
-              500.7 ps    386.6 ps    327.1 ps
+   vf_slice   199.3 to    147.9 to    117.5 to
+              268.4 ps    210.0 ps    177.1 ps
+   vf_top     407.4 to    298.0 to    234.3 to
+              484.8 ps    383.1 ps    327.7 ps
    =========  ==========  ==========  ==========
 
 The SoC provides two active-low resets, ``rst_n`` for the ``clk`` domain and
@@ -182,21 +181,21 @@ its pad. The following assumptions must hold in the SoC.
   so the block's power and IR-drop figures use this assumed value and are
   estimates.
 
-The following table gives the sign-off command's figures of build E at TT,
-with the sustained workload's activity, and the drop of each level at the
+The following table gives the sign-off command's figures of build F at TT,
+with the sustained workload's activity of the changed design, and the drop of each level at the
 assumed bumps (the slice with ideal supplies at its M6 pins). The top's
 power counts its four slices as macros. The drops of the two levels add.
 The top's worst drop lies beside slice 1's clock branch, whose buffers the
 late change made SLVT (section 8); it was 1.80% and 2.01% before that.
 
-.. table:: Power and static IR drop, build E (estimates)
+.. table:: Power and static IR drop, build F (estimates)
 
    ==============  ==============  ==============  ==============
    Figure          Slice           Top             Both levels
    ==============  ==============  ==============  ==============
-   power           32.1 mW         136.5 mW        top's figure
-   drop, VDD       0.28%           1.95%           2.23%
-   drop, VSS       0.34%           2.18%           2.51%
+   power           32.1 mW         136.4 mW        top's figure
+   drop, VDD       0.28%           1.94%           2.22%
+   drop, VSS       0.34%           2.16%           2.50%
    ==============  ==============  ==============  ==============
 
 7 Hand-off views

@@ -351,6 +351,22 @@ it. The following table gives every run so far and names its record.
      - global route: hold left to the repair (-13.0 ps estimated)
      - 0 after pass 8 of the route; 0 after pass 5 of the repair's route
      - 3,691 cells added, 0 moved, 22,665 nets rerouted; every pin group within its share; slice offsets +0.8 to +2.6 ps; changed slices' ``clk`` skew 59.2 ps (fails)
+   * - build F: both frozen levels from an empty folder on a replaced machine, views with the clock latency to the flip-flops, commit 43cd26f (``runs/repeatability.rst``, section 6; ``runs/signoff.rst``, section 9)
+     - GDS, views and sign-off; SIGNOFF PASS at both levels, record compared
+     - +62.3 ps slice, +29.6 ps top, sign-off; +33.1 ps flat
+     - 0.0 ps
+     - +9.0 ps slice, +7.5 ps top, sign-off; +7.5 ps flat FF
+     - as build C
+     - 0 after pass 6 of the slice's route
+     - every database and GDS build C's; slice views 1.2 to 2.9 ps from flat timing
+   * - build F: the late change on build F's frozen slice, the top with it, and the hand-off views (``runs/signoff.rst``, section 9)
+     - placement, route, repair, fill, GDS, views; slice SIGNOFF OPEN (nets rerouted), top SIGNOFF OPEN (levels), top recorded on the patched sources
+     - +4.1 ps slice, +29.6 ps top, sign-off; +32.1 ps flat
+     - 0.0 ps
+     - +4.7 ps slice, +7.5 ps top, sign-off; +7.5 ps flat FF
+     - as build E
+     - 0 after pass 8 of the route; 0 after the repair's route
+     - build E's figures; delivered views 6.3 ps (top) and 3.3 ps (slice) from flat timing at most; changed slices' ``clk`` skew 59.2 ps (fails)
 
 The WNS and TNS are those of setup in ``func``. The placements were timed
 with placement parasitics and ideal clocks, so hold is shown before the clock

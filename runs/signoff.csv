@@ -46,7 +46,9 @@ vf_top,setup_slack_ns,0.029608
 vf_top,synth_cells,15382
 vf_top,timed_endpoints,18526
 vf_top,wire_length_um,203264
-vf_top_eco,bench_ops_per_cycle,2.6401
+vf_top_eco,bench_ops_per_cycle,2.6228
+vf_top_eco,bench_ops_per_cycle_at_cap,2.6212
+vf_top_eco,bench_uncontended_latency_at_cap_cycles,9
 vf_top_eco,bench_uncontended_latency_cycles,9
 vf_top_eco,cell_area_um2,3491.63
 vf_top_eco,core_area_um2,60345.9
@@ -56,7 +58,7 @@ vf_top_eco,exceptions,21
 vf_top_eco,hold_slack_ns,0.007527
 vf_top_eco,max_delays_ns,1
 vf_top_eco,period_ns,1.111
-vf_top_eco,power_mw,136.494
+vf_top_eco,power_mw,136.395
 vf_top_eco,setup_slack_ns,0.029621
 vf_top_eco,synth_cells,15382
 vf_top_eco,timed_endpoints,18526

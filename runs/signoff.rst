@@ -846,6 +846,70 @@ slice clock pins, which loads each with the model's lumped pin capacitance
 and reads it 3.9 ps later than flat timing, plus the slice view's ideal
 edge; ``scripts/view_latency.py`` allows the two together (8 ps).
 
-The changed design of build F (``make vf_slice_eco``, then ``make
-vf_top_eco-views views``) was still in its ECO route when this record was
-written, so its views, flat timing and sign-off are not in this section.
+The changed design of build F was built beside the frozen top (``make -j2
+vf_top-views vf_slice_eco``, then ``make vf_top_eco-views views``: ECO route
+8 passes to 0 markers, repair 89 cells and 0 markers, 13 branch buffers
+swapped at the top). ``vf_slice_eco`` ran without ``--record``;
+``vf_top_eco``, whose configuration now names the patched sources
+(commit a57fe4c), ran with ``--record``, since its bench and workload
+change on purpose:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN vf_slice_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+   figures: bench_ops_per_cycle=2.6228 ... power_mw=32.052 setup_slack_ns=0.004087 hold_slack_ns=0.004742
+
+   PASS  mutants      2 of 2 items passed, 811 s
+         note: survivor 92 (control): .../rtl/vf_event_xfer.sv:36: ...
+         note: survivor 100 (control): .../rtl/vf_sync.sv:16: ...
+         note: survivor 107 (control): .../rtl/vf_snapshot_xfer.sv:35: ...
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_ops_per_cycle=2.6228 ... bench_ops_per_cycle_at_cap=2.6212 ... power_mw=136.39 setup_slack_ns=0.029621 hold_slack_ns=0.007527
+   SIGNOFF OPEN vf_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The slice's figures are build E's (section 7 and runs/vf_slice_eco.rst
+section 20). The top's bench now runs the changed slices: 2.6228
+operations per cycle where the frozen sources gave 2.6401, 30 of 30 and 17
+of 20 mutants with the late change's three survivors of section 1, and
+136.395 mW where the frozen activity gave 136.494 mW. These rows replace
+the former ones in runs/signoff.csv; timing and layout figures are
+unchanged. Flat timing of the changed design (``make flat-timing-eco``)
+passed in both modes at SS, TT and FF (func SS +32.1 ps setup, +18.1 ps
+hold; FF +7.5 ps hold), and ``make check-targets-eco`` passed 11 of 12
+targets, failing the changed slices' ``clk`` skew of 59.2 ps as on build E
+(signoff/pending); its view rows:
+
+.. code-block:: text
+
+   PASS  slice view latency   3.3 ps off               within 8 ps of flat
+   PASS  top view latency     6.3 ps off               within 8 ps of flat
+
+.. list-table:: Delivered views of build F against flat timing of the changed design
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - View
+     - SS
+     - TT
+     - FF
+   * - slice, written by cdf8951
+     - 60.0 ps off
+     - 38.8 ps off
+     - 25.7 ps off
+   * - slice, delivered
+     - 1.6 ps
+     - 2.7 ps
+     - 3.3 ps
+   * - top, written by cdf8951 (build E's 208.1 to 216.4 ps at SS)
+     - 262.2 ps off
+     - 204.7 ps off
+     - 171.9 ps off
+   * - top, delivered
+     - 6.3 ps
+     - 5.9 ps
+     - 5.6 ps
+
+The rows of cdf8951 were written from build F's changed databases by that
+commit's scripts outside the build's stages; its top view at SS gives the
+same 208.1 to 216.4 ps as build E's.

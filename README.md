@@ -34,7 +34,9 @@ arrival at the slice clock pins (about 250 ps short) and the slice's
 earliest sink as an SRAM, so they are not to be delivered; build F, a
 clean build on a replaced machine, repeats build C's frozen levels
 (`SIGNOFF PASS` for both, record compared) with the new views, and its
-changed design was still in the ECO's route at the last commit. A `make
+changed design repeats build E's sign-off figures; the top's bench,
+mutants, coverage and power now run on the patched sources. Build F's
+views are the ones to deliver. A `make
 signoff` from a clean clone of the release commit was not run: build E's ECO stages ran from the
 placement on, with build C's synthesis, patch and frozen levels. Open items
 are listed in `signoff/pending`.
@@ -65,7 +67,7 @@ estimates.
 | Plain channel between slices | at most 12 um | 11.928 um | `make check-targets-eco`, build E | a50b832 |
 | SLVT share per level | at most 25% | slice 4.5%, top 4.0% | `make check-targets-eco`, build E | a50b832 |
 | M6 tracks left to the top | one third | 34.4% (15 bands) | `scripts/check_floorplan.py` | 62da7b6 |
-| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.28% VDD, 0.34% VSS; top 1.95% VDD, 2.18% VSS at the assumed bumps (worst beside slice 1's clock branch, whose buffers are now SLVT); 2.23% and 2.51% summed | sign-off `ir`, `make check-targets-eco`, build E | a50b832 |
+| Static IR drop | 0.5% slice, 2.5% top, 3% in all | slice 0.28% VDD, 0.34% VSS; top 1.94% VDD, 2.16% VSS at the assumed bumps with the changed design's workload (worst beside slice 1's clock branch, whose buffers are now SLVT); 2.22% and 2.50% summed | sign-off `ir`, `make check-targets-eco`, build F | a57fe4c |
 | Cells | slice 44,000, top 28,000 (limits) | slice 23,440, top 15,382 (synthesis) | sign-off `size`, build E | a50b832 |
 | Coverage, lines and branches | 100% (the project's bars; the limits ask 90%) | 100% and 100% at both levels | sign-off `coverage` of `vf_slice_eco` (build E) and of `vf_top_eco` (`make check-bench-top-eco`) | a50b832; a57fe4c |
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (survivor 92); top 30 of 30 and 17 of 20 (survivors 92, 100, 107; `runs/signoff.rst` section 1 gives why no test tells them from the design) | sign-off `mutants` of `vf_slice_eco` (build E) and of `vf_top_eco` (`make check-bench-top-eco`) | a50b832; a57fe4c |
