@@ -874,7 +874,9 @@ operations per cycle where the frozen sources gave 2.6401, 30 of 30 and 17
 of 20 mutants with the late change's three survivors of section 1, and
 136.395 mW where the frozen activity gave 136.494 mW. These rows replace
 the former ones in runs/signoff.csv; timing and layout figures are
-unchanged. Flat timing of the changed design (``make flat-timing-eco``)
+unchanged. A second run without ``--record`` compared equal (``PASS
+record 19 of 19``, ``SIGNOFF OPEN vf_top_eco``: 30 passed, open: levels).
+Flat timing of the changed design (``make flat-timing-eco``)
 passed in both modes at SS, TT and FF (func SS +32.1 ps setup, +18.1 ps
 hold; FF +7.5 ps hold), and ``make check-targets-eco`` passed 11 of 12
 targets, failing the changed slices' ``clk`` skew of 59.2 ps as on build E

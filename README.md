@@ -75,7 +75,7 @@ estimates.
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | changed slice `SIGNOFF OPEN` (goals), top with it `SIGNOFF OPEN` (levels), record compared (19 and 17 rows); with `--release` both fail on those items only, 0 router markers, DRC and LVS pass; frozen slice and top `SIGNOFF PASS` with `--release` (build C) | `runs/vf_slice_eco.rst` section 20, `runs/signoff.rst` section 7 | a50b832 |
 | Scan shift and reset | pass | SCAN PASS and RESET PASS at both levels on the changed netlists | `make dft DFT_STAGE=6_final.v` on build E | a50b832 |
 | Repeatability, clean builds at eight threads | the same outputs | builds A and B the same at every stage but 8 bytes of the slice's global-route database; build C repeats build A's sign-off figures; build D's ECO placement is build C's database exactly; build F repeats every database and GDS of build C's frozen levels | `scripts/compare_builds.py`, `runs/repeatability.rst` | 5fba67f; d6cf9bb; 5ead6a2; 9f4fb0a; 43cd26f |
-| CI | about 20 minutes | 12 min 40 s on a clean clone at eight threads a group, the machine otherwise idle (148c8e7); 25 min 16 s at three threads a group beside an eight-thread route (a50b832); 12 min 47 s at eight threads, the machine otherwise idle (b48787e); 23 min 38 s at four threads a group beside an eight-thread ECO route (e91a97f) | `.ci/run` | 148c8e7; a50b832; b48787e; e91a97f |
+| CI | about 20 minutes | 12 min 40 s on a clean clone at eight threads a group, the machine otherwise idle (148c8e7); 25 min 16 s at three threads a group beside an eight-thread route (a50b832); 12 min 47 s at eight threads, the machine otherwise idle (b48787e); 23 min 38 s at four threads a group beside an eight-thread ECO route (e91a97f); 17 min 40 s at four threads beside a sign-off run (40a5406) | `.ci/run` | 148c8e7; a50b832; b48787e; e91a97f; 40a5406 |
 
 ## Tools
 
